@@ -1,0 +1,63 @@
+TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
+
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+SYNTH_VT := LVT RVT
+
+synth_libraries = $(foreach vt,$(SYNTH_VT),$(call kit_libraries,$(vt),SS)) $(MACRO_LIBS)
+
+# $(1) is the stage's folder and $(2) its copy of the RTL. The reference for the equivalence proof is
+# written from the same copy, so that both describe one state of the RTL.
+define synthesize
+SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_FILES="$(2)" SYNTH_SDC=$(FUNC_SDC) SYNTH_THREADS=$(THREADS) \
+  SYNTH_LIBS="$(synth_libraries)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SCAN_EN_FREE=1 \
+  gatesyn --run-record $(1)/record.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
+  || { tail -20 $(1)/synth.log; exit 1; }
+mkdir -p $(1)/ref
+gatesyn ref --top $(TOP) $(foreach lib,$(synth_libraries),--lib $(lib)) --remove-port scan_out \
+  --findings $(1)/ref/findings.txt -o $(1)/ref/ref.v $(2) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+endef
+
+# LAYOUT
+# $(1) is the stage's script, $(2) its log. The timer only warns where a constraint names an object that
+# does not exist or does nothing, so the log is searched for those warnings.
+define layout
+FLOW_BUILD=$(BUILD) FLOW_SDC=$(FUNC_SDC) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(BUILD)/synth/synth.v SCAN_EN_FREE=1 \
+  laypnr -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+! grep -E 'WARNING STA-[0-9]+\] .*(not found|does nothing)' $(2)
+endef
+
+# EQUIVALENCE
+# The checker refuses inputs in its working folder and paths through links, so it runs in the real folder
+# with the reference and netlist one level below. Scan is proved in functional mode, with scan_en held low
+# and the scan outputs taken off both designs.
+EQUIV_BUDGET_S := 600
+
+define equivalence
+rm -rf $(1) && mkdir -p $(1)/net
+cp -r $(BUILD)/synth/stages $(1)/stages
+cp -r $(BUILD)/synth/ref $(1)/ref
+cp $(2) $(1)/net/netlist.v
+{ echo "input_paths:"; \
+  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
+  echo "  - ['net/netlist.v', 'ref/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(equiv_libraries)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [clk, pclk]"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['stages']"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'equiv.log'"; } > $(1)/job.yaml
+cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+endef
+
+# The layout may choose any flavour, so the proof reads all of them.
+equiv_libraries = $(foreach vt,LVT RVT SLVT,$(call kit_libraries,$(vt),SS)) $(MACRO_LIBS)
