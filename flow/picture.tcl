@@ -1,0 +1,17 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $build/placed.def
+
+# Cells, macros and pins, without the supply straps that would hide them.
+save_image -width 1300 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $build/placed.png

@@ -1,0 +1,216 @@
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set flavors {R L SL}
+set macro_masters {fakeram_256x128 fakeregfile_128x64}
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+
+# DESIGN
+set design snipe_rce
+set build $::env(FLOW_BUILD)
+set sdc $::env(FLOW_SDC)
+set threads $::env(FLOW_THREADS)
+
+# CORNERS
+# Setup is closed at SS and hold at both corners. The SRAM views are typical only and serve at both.
+set corners {ss SS ff FF}
+
+proc corner_libraries {corner} {
+  global lib_dir flavors macro_masters
+  set files {}
+  foreach flavor $flavors {
+    set vt ${flavor}VT
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+
+proc read_libraries {} {
+  global corners
+  define_corners {*}[dict keys $corners]
+  dict for {name corner} $corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $name $file
+    }
+  }
+}
+
+proc read_kit {} {
+  global platform tech_lef flavors macro_masters
+  read_lef $tech_lef
+  foreach flavor $flavors {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+  }
+  read_libraries
+}
+
+# Later stages start from the database of the stage before.
+proc load_stage {stage} {
+  global build sdc
+  read_libraries
+  read_db $build/$stage.odb
+  read_sdc $sdc
+  set_parasitics
+}
+
+# STAGE CHECKS
+# A stage fails where the constraints leave a port or an endpoint untimed.
+proc check_constraints {stage} {
+  global build
+  set report $build/$stage.check_setup.rpt
+  check_setup -verbose > $report
+  if {[file size $report]} {
+    error "$stage: the constraints leave gaps, listed in $report"
+  }
+}
+
+# A stage fails where a macro leaves the core or the manufacturing grid, or overlaps another.
+proc check_macros {stage} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [expr {int(round(0.001 * [[[ord::get_db] getTech] getDbUnitsPerMicron]))}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "$stage: [$inst getName] leaves the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "$stage: [$inst getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set with [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$with xMax] && [$with xMin] < [$box xMax]
+          && [$box yMin] < [$with yMax] && [$with yMin] < [$box yMax]} {
+        error "$stage: [$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+}
+
+# A stage fails where a cell's supply pin is on no supply net.
+proc check_supplies {stage} {
+  global_connect
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && ([$iterm getNet] eq "NULL" || ![[$iterm getNet] isSpecial])} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "$stage: [llength $open] supply pins are on no supply net, such as [lrange $open 0 4]"
+  }
+}
+
+# PARASITICS
+# M8 and M9 carry only power and get the extraction rules' resistance, which the kit's RC script lacks.
+proc set_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# CELLS
+# Flops without a scan twin and latches stay out, and so do SLVT sequential cells, which the kit's
+# announced update bars. The x1p and xp sizes stay out as in the kit's own flow.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* DFF*_SL SDF*_SL}
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Every DFFHQN becomes the SDFH of the same drive, and every DFFLQN the SDFL.
+proc scan_twin {master} {
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavor]} {
+    return SDFHx${drive}_ASAP7_75t_$flavor
+  }
+  if {[regexp {^DFFLQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavor]} {
+    return SDFLx${drive}_ASAP7_75t_$flavor
+  }
+  return ""
+}
+
+# TRACING
+# A net's driver is followed back through buffers, inverters and clock gates to an input port or another cell.
+proc trace_net {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^(CK)?(BUF|INV)|^HB} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      return $driver
+    }
+  }
+  return ""
+}
+
+proc trace_back {iterm} {
+  trace_net [$iterm getNet]
+}
+
+# The name of the port that clocks a flop, or "".
+proc clock_port {inst} {
+  set source [trace_back [$inst findITerm CLK]]
+  if {$source ne "" && [$source getTypeName] eq "dbBTerm"} {
+    return [$source getName]
+  }
+  return ""
+}
+
+# FLOORPLAN SETTINGS
+set utilization 0.53
+set aspect_ratio 1.5
+set core_margin 2.16
+set bank_channel_least 15.0
+set queue_channel 10.0
+set queue_row_least_width 222.0
+set macro_halo 1.08
+set tap_distance 25
+set south_pin_layer M5
+set west_pin_layer M4
+set west_pin_pitch 0.48
+
+# SCAN SETTINGS
+set scan_chains 16
+set scan_chain_pclk 15
+
+# PLACEMENT SETTINGS
+set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_L
+set signal_layers M2-M7
+set clock_layers M4-M7
