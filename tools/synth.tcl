@@ -18,7 +18,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_FILES)
 link_design $::env(SYNTH_TOP)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
