@@ -693,8 +693,11 @@ capture the pin, two periods through the synchronizer and one period for the log
   synchronizer and the reset edge that drops the request. The clk share lets the core see the request fall and mark an
   unanswered access abandoned before a new request can rise.
 
-.. note:: The lengths above are a first derivation from the synchronizer depths and are still to be confirmed
-   against the register unit's crossing.
+The register unit's own crossing needs less than this. After ``rst_n`` falls, the pclk copy of the core reset sees
+it within 3 pclk periods, with one edge allowed for metastability, and the APB side drops a pending request one edge
+later. The core must still be in reset then, which takes 37 clk periods of the synchronized reset, or 38 at the pin.
+After ``presetn`` falls, one clean sample in the APB synchronizer clears every pclk pipeline, and the request stays
+low long enough for the core to drop its acknowledge. The figures above round these up to one rule for both pins.
 
 First access after each reset
 -----------------------------
