@@ -5,8 +5,9 @@ Snipe-RCE design review
 Before design work the plan was reviewed against the requirements by working concrete cases through it: area and pin
 counts against the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the
 hazards of the escape, reclaim and register paths. Every fault below was shown with a failing case, and the plan was
-fixed before the RTL. Cases L1 to L6 came up later, during the unit design, and were settled in the same way. The
-budgets that were recomputed and found sound are derived in the Snipe-RCE plan, section Sizes and margins.
+fixed before the RTL. The RTL meets R1 and R2 by other means than the fixes first planned, and their rows give the
+fixes as built. Cases L1 to L6 came up later, during the unit design, and were settled in the same way. The budgets
+that were recomputed and found sound are derived in the Snipe-RCE plan, section Sizes and margins.
 
 Serious faults can lose or corrupt a count, release a frame that is still referenced, or stop the block. Minor faults
 cost rate, area or margin, or break a rule without losing state.
@@ -24,15 +25,22 @@ cost rate, area or margin, or break a rule without losing state.
      - Frame F at 14 gets INC, INC. The ADD compares before the INIT's entry exists, takes a second entry, and if its
        response returns first the INIT overwrites it and the count is one low.
      - serious
-     - Each search also compares its frame with the ops granted in the two cycles before it and joins their entry.
-     - escape model (INC, INC at 14 and INC, DEC at DRAM count 1), ``+test=escape`` with responses out of order
+     - Prevented by construction, not by comparing with the ops granted in the two cycles before. A bank has at most
+       one op being searched or parked at a time, and every op of a frame comes from that frame's own bank, so a search
+       always sees the entries made by earlier ops of its frame. The cost is one op per three cycles from any one
+       bank, while the arbiter still takes one op a cycle over the banks.
+     - overflow unit assertion (two ops of one bank in the search), overflow unit testbench (both R1 cases), escape
+       model (INC, INC at 14 and INC, DEC at DRAM count 1), ``+test=escape`` with responses out of order
    * - R2
      - Two retires of a frame with two entries, on consecutive cycles, clear the same entry and leak the other. An op
        that matches an overflow entry in the cycle its response frees it is lost.
      - serious
-     - Tags are masked with the entries still valid and not cleared or freed in the cycle of the reduction, and a
-       retire also excludes the entry chosen one stage ahead. An op whose match has vanished is a miss.
-     - ``+test=inflight`` (back-to-back retires), ``+test=escape`` (an op in each cycle around its response)
+     - In the in-flight table, tags are masked with the entries still valid, and every reduction leaves out the
+       entry that a retire is clearing in that cycle. In the overflow table, an op whose entry is processing a
+       response parks in its bank's park register and retries after that response, and a released entry frees only
+       once no parked op points at it.
+     - in-flight unit testbench and ``+test=inflight`` (back-to-back retires), overflow unit testbench and
+       ``+test=escape`` (an op in each cycle around its response)
    * - R3
      - With the in-flight table full, allocate F and DEC F (count 1) come together. The DEC is taken, F is freed, and
        the allocate is taken later for a frame already handed out.
@@ -83,14 +91,14 @@ cost rate, area or margin, or break a rule without losing state.
    * - R10
      - The queue macros have all their pins on one edge, and a facing pair had no channel in the floorplan.
      - minor
-     - A 10 um channel between the queue macros of a pair. Below 222 um of core width the queue macros move to the
-       ends of the south band.
+     - A 10 um channel between the queue macros of a pair. If the core is too narrow for the macro row (178.8 um at
+       six banks), the queue macros move to the ends of the south band.
      - floorplan check in CI, first placement run
    * - R11
      - With six banks, reclaim queue 3 would have no bank.
      - minor
      - Bank b feeds queue b mod 4.
-     - synthesis at ``NUM_BANKS`` = 6 during the trial
+     - the block as built with ``NUM_BANKS`` = 6, where banks 0 to 5 feed queues 0, 1, 2, 3, 0 and 1
    * - R12
      - The grid had no layer between M6 and M8, which run the same way, so the straps could not be joined.
      - minor

@@ -2,7 +2,7 @@
 Snipe-RCE interface
 ====================
 
-Snipe-RCE keeps the reference counts of the 64K 4 KB frames that one slice of a deduplicating memory expander can map
+Snipe-RCE keeps the reference counts of the 48K 4 KB frames that one slice of a deduplicating memory expander can map
 more than once. The remap engine sends count updates on the update port. Counts above 14 move to an overflow table in
 DRAM, which the block updates through the overflow request and response ports. A frame whose count falls to zero is
 handed back on the free port once no access in flight still uses it, and the remap engine reports those accesses on the
@@ -16,8 +16,8 @@ on it.
 Frames and counts
 =================
 
-A frame index is 16 bits. The block is built with ``NUM_BANKS`` counter banks (6 to 8, 8 as built). The fields of an
-index are:
+A frame index is 16 bits. The block is built with ``NUM_BANKS`` counter banks (6 to 8, 6 as built, which gives 48K
+frames). The fields of an index are:
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ index are:
      - use
    * - [15:13]
      - bank
-     - counter bank, out of range when ``NUM_BANKS`` or more
+     - counter bank, out of range when ``NUM_BANKS`` or more (6 and 7 as built)
    * - [12:5]
      - row
      - row of the bank's SRAM
@@ -121,9 +121,10 @@ zero, which is covered under Where requests meet.
 Ports
 =====
 
-Every input goes straight into a flop and every output, ready included, comes straight from a flop. Every interface with
-valid and ready transfers on a rising clock edge at which both are high. A valid output, once high, stays high with its
-data unchanged until it is taken, except at a core reset.
+Every input goes straight into a flop and every output, ready included, comes straight from a flop. The APB inputs are
+the exception. They feed the address decode directly, so that APB-local accesses need no wait state, and their budget
+leaves 6 ns of the pclk period for it. Every interface with valid and ready transfers on a rising clock edge at which
+both are high. A valid output, once high, stays high with its data unchanged until it is taken, except at a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +189,7 @@ data unchanged until it is taken, except at a core reset.
      - out
      - 32
      - pclk
-     - read data, valid while apb_pready is high in a read
+     - read data, valid while apb_pready is high in a read, 0 at every other time
    * - apb_pready
      - out
      - 1
@@ -198,7 +199,7 @@ data unchanged until it is taken, except at a core reset.
      - out
      - 1
      - pclk
-     - error, valid while apb_pready is high
+     - error, valid while apb_pready is high, 0 at every other time
    * - ovf_req_valid, ovf_req_ready
      - out, in
      - 1 each
@@ -300,10 +301,14 @@ clock arrival at the block's registers. The minimum delay is 0 on every port.
      - 4.0 ns
      - 4.0 ns
      - on pclk
-   * - scan_in, scan_out, scan_en
-     - not timed
+   * - scan_in, scan_out
+     - 445 ps, chain 15 4.0 ns
      - 4.0 ns
-     - on the clock of the chain
+     - on the clock of the chain, idle in func
+   * - scan_en
+     - held at 0
+     - held at 1
+     - selects the mode and is static in each
    * - rst_n
      - 1111 ps
      - 4.0 ns
@@ -313,15 +318,15 @@ clock arrival at the block's registers. The minimum delay is 0 on every port.
      - 4.0 ns
      - asynchronous in func, bounded by a maximum delay to its synchronizer
 
-In shift mode both clocks run at 100 MHz and every port is timed as a synchronous port of its chain's clock. Every
-input is driven by a BUFx4_ASAP7_75t_R and every output drives 4 fF.
+In shift mode both clocks run at 100 MHz and every port but ``scan_en`` is timed as a synchronous port of its chain's
+clock. Every input is driven by a BUFx4_ASAP7_75t_R and every output drives 4 fF.
 
 Update port
 ===========
 
 A beat holds four lanes, each a frame and an opcode, and is taken at an edge where ``upd_valid`` and ``upd_ready`` are
 both high. A NOP lane is empty and its frame is ignored. A beat of four NOPs is taken and has no effect. Lanes whose
-bank is out of range are dropped and counted as error RANGE, which cannot happen with 8 banks.
+bank is out of range (bank field 6 or 7 as built) are dropped and counted as error RANGE.
 
 ``upd_ready`` does not depend on ``upd_valid``. It is high only when the next beat is sure to fit in the bank queues,
 whatever its frames, so a taken beat is never dropped. It is low during a core reset and stays low until every bank has
@@ -330,7 +335,8 @@ transfer.
 
 The effect of each lane follows the opcode table. A frame sent to reclaim appears later on the free port.
 
-With a full beat offered in every cycle on uniformly random frames, the port sustains at least 2 updates a cycle.
+With a full beat offered in every cycle on frames drawn uniformly from the banks in range, the port sustains at least
+2 updates a cycle.
 
 Overflow ports
 ==============
@@ -380,15 +386,18 @@ delta) and return exactly one response for it, in any order and after any delay.
   frame to reclaim. Ops of that frame still held at that time are errors (INC_ZERO for an INC, DEC_ZERO for a DEC).
 
 The generation's power-up value is unknown, and a core reset does not clear it. A response that returns after 8 or
-more further core resets can match a new request, so the fabric must return every response before then.
+more further core resets can match a new request, so the fabric must return every response before then. In a
+four-state simulation the generation stays unknown through every core reset, so no response is accepted until the
+simulator gives it a value. A simulation from random initial values, like silicon, is not affected.
 
 Free port
 =========
 
 Every frame sent to reclaim, by a DEC at counter 1 or by a zero response from DRAM, goes into one of four reclaim queues
-(bank b feeds queue b mod 4). The sweeper takes frames from the queues and searches the in-flight table for each. A
-frame that has an access in flight goes back to its queue and is searched again later. Any other frame goes out on the
-free port, exactly once.
+(bank b feeds queue b mod 4, so banks 0 to 5 feed queues 0, 1, 2, 3, 0 and 1). A queue holds at most 508 frames,
+counting those that the sweeper has taken from it and not yet freed or requeued. The sweeper takes frames from the
+queues and searches the in-flight table for each. A frame that has an access in flight goes back to its queue and is
+searched again later. Any other frame goes out on the free port, exactly once.
 
 A beat on the free port holds one or two frames. ``free_lanes`` is 2'b01 for one frame (lane 0) and 2'b11 for two.
 A lane not listed in ``free_lanes`` holds no frame and its bits carry no meaning. The order of frames on the port is not
@@ -396,7 +405,8 @@ specified. With ``free_ready`` high the block reclaims at least one frame a cycl
 the frames is held in flight.
 
 The sweeper stops taking frames while CTRL.SWEEP_EN is 0 and still sends out the frames that it holds. The reclaim
-queues then fill, and once a queue has no room its banks stop, so ``upd_ready`` falls. No frame is lost.
+queues then fill, and once a queue has no room its banks stop at their next DEC, so ``upd_ready`` falls when their
+bank queues are full. No frame is lost.
 
 In-flight ports
 ===============
@@ -413,7 +423,9 @@ holds up to 64 allocates, and one frame may hold several.
 
 A frame is never freed while it holds an allocate that is not retired. This rests on one rule for the remap engine: it
 presents the allocate for an access no later than the update that could release that access's frame, and holds it,
-unchanged, until it is taken. A frame from the reclaim queues may still match for a few cycles after its last retire,
+unchanged, until it is taken. Each search for a frame from the reclaim queues comes after the update that released
+it, and it sees every allocate presented no later than its own cycle, whether taken or still held, and every retire
+presented two or more cycles before it. A frame may therefore still match for a few cycles after its last retire,
 which only sends it round its queue once more.
 
 Statistics
@@ -478,9 +490,23 @@ Registers
 =========
 
 The APB slave is an APB3 completer in the pclk domain with 32-bit registers. ``apb_paddr`` is decoded on all 12 bits,
-so an address that is not a multiple of 4 is unmapped. Some registers are APB-local and answer with no wait state.
-The others are kept in the core domain, and their accesses cross to clk and back, so they take wait states until the
-core has answered.
+so an address that is not a multiple of 4 is unmapped. A transfer starts at the first pclk edge with ``apb_psel`` high,
+without waiting for ``apb_penable``. Some registers are APB-local and answer with no wait state. The others are kept in
+the core domain, and their accesses cross to clk and back, so they take wait states until the core has answered. The
+number of wait states is not specified. The register unit's testbench measured these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - access
+     - wait states
+   * - APB-local, and an access refused with an error at its start
+     - 0
+   * - core register
+     - 3 to 4
+   * - INSPECT write
+     - 3 to 11, more while its bank is busy
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +519,7 @@ core has answered.
    * - 0x000
      - ID
      - APB
-     - read-only: [31:16] 0x5243, [15:8] 0x01, [7:0] NUM_BANKS (0x52430108 as built)
+     - read-only: [31:16] 0x5243, [15:8] 0x01, [7:0] NUM_BANKS (0x52430106 as built)
    * - 0x004
      - CTRL
      - core
@@ -641,8 +667,8 @@ Resets
 Each domain has its own reset. Both ``rst_n`` and ``presetn`` are asynchronous inputs, active low, that may fall and
 rise at any time. Each passes a two-flop synchronizer in its own domain, and only that copy is used inside, as a
 synchronous reset. The logic therefore enters reset 2 or 3 edges of its clock after the pin falls and leaves it 2 or 3
-edges after the pin rises. A transfer taken in the edges before the reset arrives is lost along with the rest of the
-domain's state.
+edges after the pin rises. A transfer taken in the edges before the reset arrives, or at the edge at which the logic
+enters reset, is lost along with the rest of the domain's state.
 
 No port takes a transfer while the logic behind it is in reset. While the core is in reset, ``upd_ready``,
 ``inflt_alloc_ready``, ``inflt_retire_ready`` and ``ovf_rsp_ready`` are low and ``ovf_req_valid`` and ``free_valid``
@@ -661,7 +687,10 @@ engine must reset with the core, since the block forgets every count, allocate a
 * Responses to requests sent before the reset are taken after it and dropped as another generation (RSP_DROPPED).
 * The tag generation advances by one.
 * The APB domain goes on. APB-local accesses work, and core accesses end with an error while the pclk domain sees the
-  core in reset. A core access already waiting for the core when its reset is seen also ends with an error.
+  core in reset.
+* A core access still pending when the reset arrives ends in one of two ways. If the core had already acknowledged it,
+  it ends OKAY, and its effect is then wiped by the reset. Otherwise it ends with ``apb_pslverr``. It never executes
+  after the reset.
 
 After the reset each bank writes zeros over its 256 rows, one per cycle, and then STATUS.INIT_DONE becomes 1. The base
 is written through OVF_BASE_LO and OVF_BASE_HI, which sets STATUS.BASE_VALID. It may be written during the zeroing.
@@ -686,18 +715,19 @@ Each reset must be long enough for its own synchronizer, for the reset edge that
 domain to see it through its own synchronizer and act. One clock's share is up to one period for the first stage to
 capture the pin, two periods through the synchronizer and one period for the logic that acts on it.
 
-* ``rst_n`` must be low for at least 4 clk periods plus 4 pclk periods (44.4 ns at the nominal clocks). The clk share
-  covers the core's synchronizer and the reset edge. The pclk share lets the APB domain see the core reset, end any
-  core access with an error and drop its request before the core leaves reset.
+* ``rst_n`` must be low for at least 4 clk periods plus 4 pclk periods, which at the nominal clocks is 44.4 ns or 40
+  clk periods. The clk share covers the core's synchronizer and the reset edge. The pclk share lets the APB domain see
+  the core reset, end any pending core access and drop its request before the core leaves reset.
 * ``presetn`` must be low for at least 4 pclk periods plus 4 clk periods (44.4 ns). The pclk share covers the APB
   synchronizer and the reset edge that drops the request. The clk share lets the core see the request fall and mark an
   unanswered access abandoned before a new request can rise.
 
-The register unit's own crossing needs less than this. After ``rst_n`` falls, the pclk copy of the core reset sees
-it within 3 pclk periods, with one edge allowed for metastability, and the APB side drops a pending request one edge
-later. The core must still be in reset then, which takes 37 clk periods of the synchronized reset, or 38 at the pin.
-After ``presetn`` falls, one clean sample in the APB synchronizer clears every pclk pipeline, and the request stays
-low long enough for the core to drop its acknowledge. The figures above round these up to one rule for both pins.
+The register unit's own crossing needs less than this, 38 clk periods of ``rst_n`` and 2 pclk periods of ``presetn``.
+After ``rst_n`` falls, the pclk copy of the core reset sees it within 3 pclk periods, with one edge allowed for
+metastability, and the APB side drops a pending request one edge later. The core must still be in reset then, which
+takes 37 clk periods of the synchronized reset, or 38 at the pin. After ``presetn`` falls, one clean sample in the APB
+synchronizer clears every pclk pipeline, and the request stays low long enough for the core to drop its acknowledge.
+The figures above round these up to one rule for both pins.
 
 First access after each reset
 -----------------------------

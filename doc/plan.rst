@@ -2,8 +2,8 @@
 Snipe-RCE plan
 ==============
 
-Snipe-RCE keeps the reference counts of the 64K 4 KB frames that one slice of a deduplicating memory expander can map
-more than once. Updates from the remap engine arrive four to a beat and pass a crossbar into eight counter banks, each a
+Snipe-RCE keeps the reference counts of the 48K 4 KB frames that one slice of a deduplicating memory expander can map
+more than once. Updates from the remap engine arrive four to a beat and pass a crossbar into six counter banks, each a
 single-port SRAM that does read-modify-write on four-bit counters. A count that passes 14 moves to a DRAM overflow
 table, which an overflow unit updates with atomic requests while holding later ops for the same frame. A frame whose
 count reaches zero goes into one of four reclaim queues, and a sweeper returns it on the free port once the in-flight
@@ -26,21 +26,22 @@ Units
    * - ingress
      - rce_ingress
      - port register, range and opcode decode, crossbar into the bank queues, ``upd_ready``, INSPECT injection
-   * - bank queue (x8)
+   * - bank queue (x6)
      - rce_bank_queue
      - flop FIFO of 16 entries, written by up to five lanes a cycle (four lanes and one INSPECT) in lane order
-   * - bank (x8)
+   * - bank (x6)
      - rce_bank
      - zeroing after reset, read-modify-write pipeline with forwarding, escape FIFO of 8 ops, one-entry RELEASE slot
    * - overflow unit
      - rce_overflow
-     - 8-to-1 escape arbiter, 32-entry table of frames with DRAM ops, request and response ports
+     - 6-to-1 escape arbiter with a park register per bank, 32-entry table of frames with DRAM ops, request and
+       response ports
    * - reclaim queue (x4)
      - rce_reclaim_queue
-     - SRAM of 128 rows of four frames (512 frames), packed through a partial-row register
+     - SRAM of 128 rows of four frames, packed through a partial-row register, holding at most 508 frames
    * - sweeper
      - rce_sweeper
-     - pops two frames a cycle over the four queues, searches the in-flight table, requeues or frees
+     - pops up to two frames a cycle from one of the four queues, searches the in-flight table, requeues or frees
    * - in-flight table
      - rce_inflight
      - 64 entries, one allocate and one retire a cycle, three keys (two sweeper searches and the retire)
@@ -54,8 +55,10 @@ Units
      - rce_sram_bank, rce_sram_queue, rce_clock_gate, rce_sync
      - the only modules that name macros or kit cells
 
-Bank b pushes into reclaim queue b mod 4, so every queue has at least one bank at 6 to 8 banks. ``NUM_BANKS`` is the
-sizing parameter. At 8 banks the block holds 64K frames, each bank 8,192 counters as 256 rows of 32.
+``NUM_BANKS`` is the sizing parameter, and the block is built with six banks (see Bank count). The slice then holds 48K
+frames, each bank 8,192 counters as 256 rows of 32, and frames whose bank field is 6 or 7 are out of range. Bank b
+pushes into reclaim queue b mod 4, so banks 0 to 5 feed queues 0, 1, 2, 3, 0 and 1, and every queue has a bank at 6 to
+8 banks.
 
 Bank pipeline
 -------------
@@ -89,33 +92,106 @@ Edges are counted from the edge that accepts the beat (edge 0).
      - W
      - ``wb_q`` written into the SRAM when the update changed the row
 
-An update thus reaches its write 5 cycles after acceptance, against 7 allowed. We keep the two spare cycles as a timing
-reserve for the ingress and the queue-to-SRAM path, and spend them only where a timing report shows the need. Writes
-win the single port, and a read starts only at an edge where no write is due, so a bank serves one update every two
-cycles.
+Without a conflict an update writes exactly 5 edges after acceptance, against 7 allowed, which the latency run of the
+bank unit testbench checks. We keep the two spare cycles as a timing reserve for the ingress and the queue-to-SRAM path,
+and spend them only where a timing report shows the need. Writes win the single port, and a read starts only at an edge
+where no write is due, so a bank serves one update every two cycles.
 
-The row modified at M is the youngest of ``wb_q`` and the last-written row copy where the row address matches, else
-``rd_q``. The selects come from row addresses one stage early, so M sees only registered selects and consecutive
-updates to one row run without a bubble. ``wb_q`` loads on every update, even one that writes nothing (an error or an
-escape op), so that forwarding stays correct.
+The row modified at M comes from one of two forwarding sources where the row address matches, else from ``rd_q``. The
+younger is ``wb_q``, which holds the row of the update one stage ahead. The other is a copy of the single row written at
+the D edge, the one write that this update's read missed. The selects come from row addresses one stage early, so M sees
+only registered selects and updates to one row forward with no bubble. ``wb_q`` loads on every update, even one that
+writes nothing (an error or an escape op), so that forwarding stays correct.
 
-A bank starts a read only while its reclaim queue has room (``reclaim_room``) and its escape FIFO can take every update
-that the bank has in flight after the read. Nothing after the read can then stall, which matters because the SRAM need
-not hold its output through a write. The RELEASE slot is served ahead of the queue and needs reclaim room, but is exempt
-from the escape FIFO condition.
+The wide data flops (``rd_q``, the written-row copy and the queue and escape FIFO entries) are not reset, only their
+valid bits. ``wb_q`` is the exception, since the zeroing after a core reset writes its cleared contents into every row.
+The zeroing takes 256 cycles, one row a cycle.
 
-Overflow, reclaim and in-flight
--------------------------------
+Ingress and bank queues
+-----------------------
 
-* The overflow unit takes one escape op a cycle by round robin over the banks' FIFO heads. Each table entry holds a
-  frame, the known count and separate pending INC and DEC counts, so that pending ops are always INCs followed by DECs.
-  A search also compares with the ops granted in the two cycles before it and ignores entries freed in the cycle of its
-  reduction. The tag is the entry index with a three-bit reset generation.
-* A reclaim queue takes up to two bank pushes and two requeues a cycle. Its room flag keeps space for at least 8 more
-  bank pushes beyond the frames that the sweeper holds from it, so a requeue never waits.
-* The in-flight table masks its tags with the entries still valid and not cleared in the cycle of the reduction, and a
-  retire also leaves out the entry chosen by the retire one stage ahead. A sweeper hit also covers allocates taken
-  during its search and one presented on the port but not yet taken.
+``upd_ready`` is a flop, so the test that sets it must also cover the beat that its current value may admit. It is high
+only while, for every bank, the queue level, the lanes for that bank in the port register, four lanes when
+``upd_ready`` is high, four for the next beat and one place for an INSPECT fit in the 16 entries::
+
+   level + lanes in the port register + 4 x upd_ready + 4 + 1 <= 16
+
+An INSPECT passes the same test one cycle before it is written and comes at least three edges after the previous one, so
+each test covers at most one INSPECT.
+
+Read start and the escape FIFO
+------------------------------
+
+A bank starts a read only when every later step of the op is sure to find room, so nothing after the read can stall.
+This matters because the SRAM need not hold its output through a write. The room checks depend on the op. Only DEC and
+RELEASE wait for reclaim room (``reclaim_room``), and only INC and DEC wait for escape room, so INSPECT, SHARE and INC
+run while the reclaim queue has no room. Escape room counts every INC and DEC from its read until it leaves the FIFO, or
+until the cycle after M when it pushed nothing. The RELEASE slot is served ahead of the queue.
+
+* An escape op is registered for one cycle after M before it enters the FIFO, which keeps the counter logic away from
+  the FIFO.
+* A RELEASE marks dead every INC and DEC of its frame in the FIFO, an op waiting in that register included. Dead ops are
+  dropped wherever they stand, oldest first, one per cycle, and counted as errors. Dropping only at the head could
+  deadlock, because a table full of releasing entries would wait on dead ops behind a live head that needs a free entry.
+* A bank holds one RELEASE at a time. ``release_ready`` is low from the slot load until ``release_done``, which follows
+  the write and the drop of the last dead op.
+
+Overflow unit
+-------------
+
+The overflow unit takes one escape op a cycle by round robin over the banks' FIFO heads and park registers. A search
+takes two cycles, a compare into the table's tag registers and a decision from them. Each table entry holds a frame, its
+state, the request it has due and separate pending INC and DEC counts of 6 bits, so that pending ops are always INCs
+followed by DECs. The tag is the entry index with a three-bit reset generation.
+
+* An op with no match takes a free entry, and its first request is due. An ESC_INIT always takes a new entry. An INC or
+  DEC that matches a live entry joins it by raising a pending count, and one that matches only a releasing entry is an
+  error. An op that matches both goes to the live entry.
+* A bank has at most one op being searched or parked at a time, and every op of a frame comes from that frame's own
+  bank. A search therefore always sees the entries made by earlier ops of its frame, without comparing with the ops
+  granted in the cycles before it, and an assertion checks this. This is how R1 of the Snipe-RCE design review is met.
+  The cost is one op per three cycles from any one bank, while the arbiter still takes one op a cycle over the banks.
+* An op that must wait is held in its bank's park register, and the arbiter skips that bank meanwhile. An op parks when
+  it is an INC that meets pending DECs, when the pending count it needs is at its limit of 63, when its entry is in the
+  middle of processing a response, or when the table is full, which holds only that bank. An op parked on an entry
+  retries after that entry's response, and any other after any entry frees. Parking an op whose entry is processing a
+  response is how R2 is met in the overflow table.
+* The next ADD's delta is computed when the response arrives. With a returned count C, a pending INCs and b pending
+  DECs, min(b, C + a) DECs go out in one ADD of a - min(b, C + a) and the rest are errors. A delta of zero frees the
+  entry. A zero response ends the entry, counts its pending ops as errors and makes it due for a RELEASE.
+* Due ADDs leave ahead of the first requests of new entries, lowest entry first. A hold register takes a request while
+  the port stalls, so ``ovf_req_ready`` never reaches the pick logic.
+* RELEASE offers go to the frame's bank one at a time, lowest entry first. A released entry frees once no parked op
+  points at it, so that such an op still finds the entry and is counted as an error.
+* The generation register has no reset and advances when the synchronized core reset is first seen. In a four-state
+  simulation it therefore starts unknown, and no response is accepted until a run gives it a value. Simulation from a
+  random start, and silicon, are unaffected.
+* A response taken in the first cycle of a core reset is discarded without being counted.
+
+Reclaim queues and sweeper
+--------------------------
+
+* A reclaim queue packs frames four to a macro row and takes up to two bank pushes and two requeues a cycle. It holds at
+  most 508 frames, counting those in the queue and those that the sweeper holds from it, so the tail row never shares a
+  macro row with the row being fetched. Its room flag is high while that total is at most 500, which leaves space for
+  the pushes already past their room check, and a requeue never waits.
+* The sweeper pops one queue a cycle, up to two frames, lane 0 first, by round robin. A queue whose last pop came back
+  entirely in flight is skipped for 31 cycles while another queue has frames. Without this a queue of frames in flight
+  took half the pops, and the rate fell to 0.5 frames a cycle.
+* The sweeper holds at most 16 frames, from the pop until the frame is requeued or has left on the free port.
+* The unit testbench measured 2.0 frames a cycle with the queues backlogged, 1.35 to 1.68 with a share of the frames
+  held in flight, and 1.17 with ``free_ready`` high in 60% of cycles.
+
+In-flight table
+---------------
+
+* An allocate writes the lowest free entry and a retire clears the lowest matching one. Each sweeper key and the retire
+  have their own compare array over the 64 entries.
+* The entry that a retire is clearing is left out of every reduction in that cycle, so a second retire of the same frame
+  in the next cycle takes the frame's other entry.
+* ``search_hit`` covers every allocate presented on the port no later than the key's own cycle, whether taken or still
+  held there. A retire presented two or more cycles before a key's cycle is always seen by it. A retire never matches an
+  allocate taken in the same cycle.
 
 rce_assoc_table follows The MPPC Project Final Report, section 2.1.1 (The associative processing element). Each entry
 holds its data word and an activity bit, the key and a mask are compared with every entry in parallel, the result is
@@ -135,7 +211,7 @@ Memories
      - macro or flops
      - use
    * - counter bank
-     - 8
+     - 6
      - fakeram_256x128
      - 256 rows of 32 four-bit counters, single port, not reset, zeroed after a core reset
    * - reclaim queue
@@ -143,17 +219,17 @@ Memories
      - fakeregfile_128x64
      - 128 rows of four 16-bit frames, one read and one write port
    * - bank queue
-     - 8
+     - 6
      - flops
      - 16 entries of row, slot, op and INSPECT flag
    * - escape FIFO
-     - 8
+     - 6
      - flops
      - 8 entries of op kind and frame
    * - overflow table
      - 1
      - flops
-     - 32 entries
+     - 32 entries of frame, state, due request and pending counts
    * - in-flight table
      - 1
      - flops
@@ -183,7 +259,7 @@ Clocks, modes and scan
      - clk
      - 1.111 ns
      - 10 ns
-     - all core logic and the twelve macros
+     - all core logic and the ten macros
    * - pclk
      - pclk
      - 10 ns
@@ -192,21 +268,78 @@ Clocks, modes and scan
 
 The two clocks are asynchronous. Every register access that needs the core crosses by a four-phase request and
 acknowledge, each direction through a two-flop synchronizer, with the address and data held stable while they cross.
-The constraints bound every path between the clocks to one clk period and check no hold on them. Each reset pin passes
-a two-flop synchronizer in its own domain, and all flops reset synchronously, so scan needs no reset bypass. The pins
-themselves are bounded by a maximum delay of one period of their synchronizer's clock.
+Each reset pin passes a two-flop synchronizer in its own domain, and all flops reset synchronously, so scan needs no
+reset bypass.
 
-There are two modes. In ``func`` (``scan_en`` = 0) the port budgets of the interface apply. In ``shift``
-(``scan_en`` = 1) both clocks run at 100 MHz and every port has 4.0 ns, the APB budget at the same rate. Every flop is a
-scan flop. Chains 0 to 14 hold the clk registers and chain 15 the pclk registers, so no chain crosses a domain. The
-chains are stitched by placement.
+There are two modes, ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1), whose settings are listed under
+Constraints. Every flop is a scan flop. Chains 0 to 14 hold the clk registers and chain 15 the pclk registers, so no
+chain crosses a domain. The chains are stitched by placement.
 
 Clock gates are ICG cells behind rce_clock_gate, with the test enable on ``scan_en``. They gate the wide bank registers
-(``rd_q``, ``wb_q`` and the write-data copies), the overflow and in-flight table entries and the statistics.
+(``rd_q``, ``wb_q`` and the written-row copy), the overflow and in-flight table entries and the statistics.
 
 clk enters on the west edge at the height of the south band. The tree runs along the band and up each bank channel, and
 the SRAM clock pins hang on the same tree as the registers, not on a tree of their own, so the read path and the hold
 check into each macro see little skew. pclk feeds only the APB logic in the south-west corner.
+
+Constraints
+-----------
+
+The constraints are written per mode and arranged by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - item
+     - func
+     - shift
+   * - clk
+     - 1,111 ps
+     - 10 ns
+   * - pclk
+     - 10 ns, asynchronous to clk
+     - 10 ns
+   * - uncertainty, setup and hold
+     - 35 ps and 8 ps
+     - 35 ps and 8 ps
+   * - derates, early and late
+     - 5%, and 10% on the SRAM macros' cell delays
+     - as in func
+   * - port budgets
+     - as in the Snipe-RCE interface
+     - 4.0 ns on every port but ``scan_en``
+   * - scan ports
+     - ``scan_en`` held at 0, chains 445 ps on clk, chain 15 4.0 ns on pclk
+     - ``scan_en`` held at 1, chains 4.0 ns
+   * - drivers and loads
+     - BUFx4_ASAP7_75t_R on every input, 4 fF on every output
+     - as in func
+
+The macros take 10% on their own delays because their views are typical only. Budgets count from the mean clock
+arrival at the port registers. The scan ports are idle in func mode but still take 40% of their clock's period,
+because the sign-off refuses a zero budget. The layout reads the func constraints with ``scan_en`` left free, so
+that shift paths get hold repair, and ``scan_en`` then takes 445 ps as well.
+
+The func mode has these timing exceptions, and shift mode has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - paths
+     - bound
+     - reason
+   * - from ``rst_n``
+     - maximum delay 1,111 ps, no hold check
+     - asynchronous pin into a two-flop synchronizer on clk, bounded to one period of that clock
+   * - from ``presetn``
+     - maximum delay 10 ns, no hold check
+     - asynchronous pin into a two-flop synchronizer on pclk
+   * - pclk to clk and clk to pclk
+     - maximum delay 1.111 ns each way, no hold check
+     - the register crossing holds its data stable while the request or acknowledge passes a two-flop synchronizer,
+       so only the skew between bits needs a bound
 
 Floorplan
 =========
@@ -214,20 +347,21 @@ Floorplan
 ::
 
    north +-------------------------------------------------------------------+
-         | B0 |ch| B1  B2 |ch| B3  Q0|c|Q1  B4 |ch| B5  B6 |ch| B7           |  banks, 84 um
-         |    |  |        |  |     Q2|c|Q3       |  |        |  |            |
+         | B0 |   ch    | B1  Q0|c|Q1  B2 |   ch    | B3  B4 |   ch    | B5  |  banks, 84 um
+         |    |         |     Q2|c|Q3     |         |        |         |     |
          |-------------------------------------------------------------------|
-   west  | APB  overflow unit  ingress, crossbar  sweeper  in-flight, free   |  south band
+   west  | APB  overflow unit  sweeper  ingress, crossbar  in-flight, free   |  south band
    pins  +-------------------------------------------------------------------+
    south:  ovf_req    ovf_rsp        upd               inflt     free
 
-* The eight bank macros stand along the north edge as four facing pairs. The left macro of a pair is mirrored (MY) and
-  the right one is R0, so the pin edges of both face a common channel of 15 um, where the two banks' pipelines sit.
-  The backs of neighbouring pairs abut. Read data pins lie in the lowest 37 um of each macro, nearest the logic, and the
-  address, control and clock pins at the top.
-* The four queue macros stand in two facing pairs around a 10 um channel, one pair above the other, in the middle of
-  the row. The sweeper sits below them, east of the crossbar, and its free-port registers sit at the east end by their
-  pins.
+* The six bank macros stand along the north edge as three facing pairs. The left macro of a pair is mirrored (MY) and
+  the right one is R0, so the pin edges of both face a common channel of at least 15 um, where the two banks' pipelines
+  sit. The channels share the width that the row leaves. Read data pins lie in the lowest 37 um of each macro, nearest
+  the logic, and the address, control and clock pins at the top.
+* Neighbouring pairs and the queue stack stand with a gap of two halos (2.16 um) between them. Each macro is moved by
+  up to two sites so that an M4 track runs through its pins.
+* The four queue macros stand in two facing pairs around a 10 um channel, one pair above the other, between the first
+  and second bank pair. The sweeper sits below them, and its free-port registers sit at the east end by their pins.
 * The south band holds the port logic in the order of the south pins. Macros stay out of it, since all five wide
   interfaces converge there.
 * The five wide interfaces sit on the south edge in the remap engine's port order, west to east: overflow request,
@@ -235,16 +369,47 @@ Floorplan
 * Signals use M1 to M7. The grid has rails on M1 and M2, straps on M5 and M6 that also strap the macros' M4 supply pins,
   sparse M7 straps that join M6 to M8 (both run east-west), and a mesh on M8 and M9 with the block's supply pins on M9.
 
-.. note:: The pin order within each group is to be written here at RTL freeze.
+The pin order within each group is given in the Snipe-RCE integration notes, section Pins.
 
 Sizes and margins
 =================
 
+Bank count
+----------
+
+``NUM_BANKS`` moves the size most. A trial synthesis of the flat block at SS, with LVT and RVT cells and every register
+kept, gave these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - NUM_BANKS
+     - cells
+     - registers
+   * - 8
+     - 68,247
+     - 14,116
+   * - 7
+     - 63,020
+     - 13,071
+   * - 6
+     - 57,434
+     - 12,026
+
+We build with six banks, the value in the accepted range nearest the planned 52,000 cells. The block is still 10% over,
+because it holds about 12,000 registers against the 8,700 that we first estimated. Each bank brings about 1,045 of
+them, mostly in a 16-entry queue with five write ports, ``rd_q``, ``wb_q``, the written-row copy and an 8-entry escape
+FIFO. The 64-entry in-flight table with its three compare arrays and the 32-entry overflow table add a fixed share.
+Synthesis also keeps every register, so that the equivalence check of the sign-off can pair them. No function is cut,
+and nothing is added to reach a size.
+
 Core size
 ---------
 
-Until the first synthesis the cell area is an estimate, from the planned count of about 8,700 scan flops and 43,000
-other cells. The flop area is that of SDFHx1 in the Liberty and the other cells are taken at an average of 0.07 um2.
+The cell area at six banks is an estimate. The floorplan of the eight-bank netlist measured 10,800 um2 of cells, with
+every flop at the area of its scan twin, for 68,247 cells, and we scale that by the cell count. The die is 1.5:1 and the
+core lies 2.16 um inside it.
 
 .. list-table::
    :header-rows: 1
@@ -253,59 +418,64 @@ other cells. The flop area is that of SDFHx1 in the Liberty and the other cells 
    * - item
      - area (um2)
      - basis
-   * - 8,700 scan flops at 0.3645 um2
-     - 3,170
-     - estimate
-   * - 43,000 other cells at 0.07 um2
-     - 3,010
-     - estimate
-   * - 8 banks at 16.72 x 84 um
-     - 11,236
+   * - 57,434 cells with scan flops
+     - 9,090
+     - trial synthesis count, area scaled (estimate)
+   * - 6 banks at 16.72 x 84 um
+     - 8,427
      - LEF
    * - 4 queue macros at 8.36 x 33.6 um
      - 1,124
      - LEF
    * - total
-     - 18,540
+     - 18,640
      - estimate
    * - core at 53% utilization
-     - 34,980
+     - 35,170
      - estimate
-   * - core at 1.5:1
-     - 229.1 x 152.7 um
+   * - die at 1.5:1
+     - 235.1 x 156.7 um
+     - estimate
+   * - core
+     - 230.8 x 152.4 um
      - estimate
 
-.. note:: The measured cell area from the first synthesis replaces the two estimated rows, and the core size follows
-   from it. Measured figure pending.
+.. note:: The floorplan of the six-bank netlist gives the measured cell area and core size, which replace the estimated
+   rows. Measured figures pending.
 
-The macros take two thirds of the design area, so the standard cells fill only about 27% of the area left to them. The
-spare area sits mostly in the south band, where the five interfaces need the routing.
+The macros take about half of the design area, so the standard cells fill about 35% of the area left to them. The spare
+area sits mostly in the south band, where the five interfaces need the routing.
 
 Macro row
 ---------
 
-The north row needs 8 x 16.72 um of banks, four bank channels of 15 um and the queue stack of 2 x 8.36 um around its
-10 um channel, 220.5 um in all. Against the estimated core width of 229.1 um this leaves 8.6 um. We keep at least
-1.5 um beyond the row for the end margins, so the row stays as drawn while the core is at least 222 um wide. Below that
-the queue macros move to the ends of the south band. The stack of two queue pairs is 67.2 um tall, within the 84 um of
-the bank row.
+The north row needs 6 x 16.72 um of banks, three bank channels of at least 15 um and the queue stack of 2 x 8.36 um
+around its 10 um channel, 172.0 um in all. The macro widths and the queue channel are rounded up to whole sites, three
+gaps of 2.16 um separate the pairs and the stack, and two sites are kept for the moves onto the pin tracks, which brings
+the least row to 178.8 um. Against the estimated core width of 230.8 um this leaves about 52 um, which widens each bank
+channel to about 32 um (estimate). The queue macros move to the ends of the south band only below 178.8 um, which a
+1.5:1 outline cannot reach at this area. The stack of two queue pairs is 69.4 um tall with its gap, within the 84 um
+of the bank row.
 
 Channels
 --------
 
 A bank presents 128 read data pins in its lowest 37 um, at a pitch of 0.29 um on M4, against 0.048 um tracks, so the
-pins themselves leave the channel room. A 15 um channel holds the wide registers of its two banks, ``rd_q``, ``wb_q``
-and the last-written row copy, 768 flops or about 280 um2 of the channel's 1,260 um2, and their muxes beside them. The
-queue macros' 10 um channel holds only the partial-row registers and the read and write ports of four queues.
+pins themselves leave the channel room. A channel holds the wide registers of its two banks, ``rd_q``, ``wb_q`` and the
+written-row copy, 768 flops or about 280 um2, and their muxes beside them. That is a tenth of a 32 um channel's
+2,700 um2, and a fifth of the 1,260 um2 at the least width of 15 um. The queue macros' 10 um channel holds only the
+partial-row registers, the head buffers and the read and write ports of four queues.
 
 Pins
 ----
 
 The south edge carries 254 pins: 66 for the overflow request, 42 for the response, 74 for the update port, 36 for the
-in-flight ports and 36 for the free port. At an even spread over 229 um that is one pin every 0.9 um, or about 19 M5
-tracks a pin, so the edge has room to spare. The groups then take about 60, 38, 67, 32 and 32 um, which puts the update
-pins under the middle of the band, below the crossbar. The west edge carries 118 pins (4 clock and reset, 33 scan and
-81 APB) on 152.7 um.
+in-flight ports and 36 for the free port. They are spread evenly from 2 um inside each end of the core, with one empty
+slot between groups, so 258 slots share about 227 um at a pitch of 0.864 um, or 18 M5 tracks a pin (estimate). The
+groups then take about 57, 36, 64, 31 and 31 um, which puts the update pins, at about 97 to 161 um from the west end,
+under the middle of the band and below the crossbar. The west edge carries 118 pins (81 APB, 4 clock and reset, 33
+scan) on M4 at a pitch of 0.48 um, again with a slot between groups. They take the lowest 60 um of the core's height,
+within the south band.
 
 Port budgets
 ------------
@@ -338,10 +508,11 @@ the outside budget and the setup uncertainty of 35 ps, and the 5% late derate ta
      - 5,965 ps
      - 5,681 ps
 
-Every port path is one flop and its wire. On the tightest, the overflow outputs, an LVT scan flop at SS takes about 73
-ps from clock to output, which leaves about 420 ps for wire and buffering across the south band. The long routes from
-the overflow unit to its pins are where the later kit update adds capacitance, and we keep setup margin and room for
-upsizing beside them.
+Every port path is one flop and its wire, except that the APB inputs feed the address decode directly, so that local
+register accesses need no wait state. Their 4.0 ns budget leaves 6 ns of the pclk period for the decode. On the
+tightest path, the overflow outputs, an LVT scan flop at SS takes about 73 ps from clock to output, which leaves about
+420 ps for wire and buffering across the south band. The long routes from the overflow unit to its pins are where the
+later kit update adds capacitance, and we keep setup margin and room for upsizing beside them.
 
 Modify path
 -----------
@@ -369,7 +540,7 @@ about 80 um from the south band.
 Hold at FF is the SRAM's harder check. An LVT flop at FF gives 36 to 39 ps of clock-to-output, against 50 ps of hold,
 8 ps of hold uncertainty and a few ps of derated skew between the branches that feed the flop and the macro. Each input
 pin that is fed straight from a flop then needs about two hold buffers of 12 to 17 ps, and up to four on the lightest
-paths. Over 1,680 macro input pins (138 for each bank, 144 for each queue macro) that is some 3,400 to 6,700 buffers
+paths. Over 1,404 macro input pins (138 for each bank, 144 for each queue macro) that is some 2,800 to 5,600 buffers
 (estimate), which the cell budget must allow for.
 
 .. note:: The hold buffer count from the first routed run replaces this estimate. Measured figure pending.
@@ -377,14 +548,15 @@ paths. Over 1,680 macro input pins (138 for each bank, 144 for each queue macro)
 Throughput
 ----------
 
-Eight banks at one update every two cycles give 4 updates a cycle against the 2 required on uniform indices, so each
-bank runs at about half its rate at the required load. A beat is taken only when it is sure to fit, so the queues
-absorb beats whose four lanes land in one bank. At 6 banks the capacity is 3 a cycle and the requirement falls to 1.5.
-The sweeper pops two frames a cycle against the one required, which leaves headroom for requeues and for cycles with
-``free_ready`` low.
+Six banks at one update every two cycles give 3 updates a cycle. The requirements scale the sustained rate to a quarter
+of the bank count, 1.5 updates a cycle at six banks, but the workload target in the specification's limits stays at 2.0,
+and the workload run measures against 2.0. Each bank then runs at about two thirds of its rate. A beat is taken only
+when it is sure to fit, so the queues absorb beats whose four lanes land in one bank. The bank path's unit testbench
+measured 3.29 updates a cycle at eight banks. The sweeper pops two frames a cycle against the one required, which leaves
+headroom for requeues and for cycles with ``free_ready`` low.
 
-.. note:: The workload run's updates per cycle and the reclaim run's reclaims per cycle are entered here once the
-   testbench has run. Measured figures pending.
+.. note:: The workload run's updates per cycle at six banks comes from the top testbench and is not yet known. It is
+   entered here, with the reclaim run's reclaims per cycle, once that testbench has run. Measured figures pending.
 
 Flat timing
 -----------
