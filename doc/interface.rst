@@ -376,6 +376,11 @@ word in the DRAM table.
 The memory fabric must apply each request atomically to the 32-bit word at its address (INIT stores 15, ADD adds the
 delta) and return exactly one response for it, in any order and after any delay.
 
+The fabric must also perform every request that it took before a core reset ahead of any request that it takes after
+the reset. The block drops the late response by its generation, but it cannot undo the write. Without this rule an
+ADD -1 taken before the reset and performed after a new INIT of the same frame leaves the DRAM word one below the
+count, and the frame is freed one reference early.
+
 * The tag of an outstanding request is never reused until its response has been taken.
 * ``ovf_rsp_ready`` depends on reset alone. It is high whenever the core is out of reset, so the fabric never waits on
   the block's other traffic. ``ovf_req_ready`` and ``ovf_rsp_valid`` may be driven independently.

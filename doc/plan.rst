@@ -199,6 +199,62 @@ kept in a tag register per entry, and the search gives some-match and the first 
 registered apart because each key fans out to every entry's comparator. The overflow unit uses it with 32 entries and
 one key, the in-flight table with 64 entries and three keys.
 
+Protocol models
+===============
+
+Two Murphi models in model/ check the escape protocol and the bank pipeline before and beside the RTL. ``make model``
+runs both, outside CI, in about four minutes on two threads (rumur, its C built with -O2 -mcx16, idle fields
+undefined). Each checks ownership (one entry per frame, one RELEASE per zero), data (the DRAM word and the counter
+against a logical count in acceptance order), order and deadlock, and a message that a state does not expect is an
+error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - run
+     - size
+     - states
+     - time
+   * - escape-frames
+     - two frames of one bank, one table entry
+     - 8,645,004
+     - 113 s
+   * - escape-entries
+     - one frame, two entries, pending limit 2
+     - 2,220,580
+     - 51 s
+   * - pipeline
+     - one bank, two frames in separate rows
+     - 2,207,919
+     - 57 s
+
+Each fix of the design review was taken out of a model in turn, and every such variant fails with a trace. Two
+findings changed the specification:
+
+* A SHARE sent after an escaped frame's last DEC and before its RELEASE sees either 15 (error) or 0 (count 2),
+  depending on DRAM latency. The interface now leaves that outcome open, and a correct remap engine never sends it.
+* A request still in the fabric at a core reset can be performed after a new INIT of its frame. Its response is
+  dropped by the generation, but its write is not. The interface now requires the fabric to perform every request
+  taken before a core reset ahead of those taken after it.
+
+The writer of the models had to settle these points, which the RTL follows:
+
+* A search whose match vanishes in the cycle of its reduction may take an entry freed in that cycle.
+* An op that joins an entry in the cycle of its response, or of forming its ADD, is seen by both.
+* A DEC that reaches a due entry beyond its known count is an error at once.
+* An entry drains after its bank takes the RELEASE. Ops in the search then are errors, and the entry frees when the
+  last of them has finished.
+* The escape FIFO needs at least three entries, or the read stop slows the bank.
+
+The models leave out the following. The escape model has one bank, handles its updates one at a time, scales the
+escape value from 15 to 3, sends INC and DEC on a zero count only while a RELEASE is awaited, has one core reset and
+two generations, and has no INSPECT, APB, reclaim queue or zeroing. Its search follows the plan's two-cycle window,
+while the RTL meets R1 by allowing one op per bank in the search, which an assertion and the unit bench check. The
+pipeline model takes one lane per cycle, with a queue of two, an escape FIFO of three and a reclaim room of three, and
+has no INSPECT or reset. Larger sizes (two banks, or two frames with two entries) passed 15 million states without
+finishing in 400 s.
+
 Memories
 ========
 
