@@ -2,7 +2,7 @@
 module snipe_rce
   import rce_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 6
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,
