@@ -1,4 +1,4 @@
-include = ["signoff/snipe_rce.limits.toml", "signoff/snipe_rce.layout.toml"]
+include = ["signoff/snipe_rce.limits.toml", "signoff/snipe_rce.layout.toml", "signoff/snipe_rce.crossings.toml"]
 design = "design.json"
 
 # The kit's simulation model of the queue macro has other pins than its LEF, so both macros use their own models.
