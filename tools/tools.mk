@@ -22,10 +22,27 @@ endef
 # LAYOUT
 # $(1) is the stage's script, $(2) its log. The timer only warns where a constraint names an object that
 # does not exist or does nothing, so the log is searched for those warnings.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 define layout
 FLOW_BUILD=$(BUILD) FLOW_SDC=$(FUNC_SDC) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(BUILD)/synth/synth.v SCAN_EN_FREE=1 \
-  laypnr -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+  FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 ! grep -E 'WARNING STA-[0-9]+\] .*(not found|does nothing)' $(2)
+endef
+
+# LAYOUT REPORTS
+# $(1) is the mode, $(2) the corner, $(3) the mode's constraints and $(4) the log. Reports read the
+# constraints as sign-off does, with scan_en held in each mode. The caller decides on the exit code.
+define clock_report
+CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=$(3) CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef \
+  FLOW_BUILD=$(BUILD) FLOW_SDC=$(FUNC_SDC) FLOW_THREADS=$(THREADS) laypnr -exit flow/clock_report.tcl > $(4) 2>&1
+endef
+
+# GATE SIMULATION
+# $(1) is the testbench, $(2) the netlist, $(3) the log and $(4) plusargs. The simulator starts from X, with the
+# kit's cell models and no timing, and exits 1 on an error of the testbench.
+define gate_simulation
+poppy sim $(GATE_MODELS) $(2) tests/gate/$(1).sv --top $(1) -nospecify $(4) > $(3) 2>&1
 endef
 
 # EQUIVALENCE
