@@ -4,6 +4,9 @@ create_clock -name clk -period 1111 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Clock-network slew is held to 60 ps at every corner, the sign-off bound at the typical corner, so that
+# the tree is built to meet it at the slow corner.
+set_max_transition -clock_path 60 [all_clocks]
 
 # MODE
 # The layout reads this file with SCAN_EN_FREE set, so that shift paths get hold repair at the functional period.

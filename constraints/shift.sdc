@@ -4,6 +4,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Clock-network slew is held to 60 ps at every corner, the sign-off bound at the typical corner, so that
+# the tree is built to meet it at the slow corner.
+set_max_transition -clock_path 60 [all_clocks]
 
 # MODE
 # Shift mode selects the scan inputs of every register and opens every clock gate.
@@ -56,3 +59,21 @@ port_budget $core_ports $core_reference 4000
 
 # pclk: APB, its reset and chain 15, which holds the pclk registers
 port_budget {apb_* presetn scan_in[15] scan_out[15]} $apb_reference 4000
+
+# APB CROSSING
+# clk and pclk stay asynchronous while the chains shift. The handshake between them works as in functional
+# mode, and every register takes its scan input, so the crossing keeps the functional bound of one clk period
+# and its hold is not checked.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# RESETS
+# rst_n and presetn are asynchronous in every mode and each enters a two-flop synchronizer, which takes its
+# scan input while the chains shift. As in functional mode, each is bounded to one period of its
+# synchronizer's clock, here the shift period, and its hold is not checked.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]

@@ -36,7 +36,8 @@ verdict outline [expr {abs($ratio - $aspect_ratio) < 0.01 * $aspect_ratio}] \
   [format "die %.3f x %.3f um, width over height %.3f" [um [$die dx]] [um [$die dy]] $ratio]
 
 # UTILIZATION AND THRESHOLD VOLTAGES
-# Before placement the cells must fill the starting share of the core. After it, repair only adds.
+# Before placement the cells must fill the starting share of the core. After it, repair only adds. Taps,
+# fill and decap are left out of both counts.
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
@@ -46,7 +47,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [area $master]}]
-  } elseif {[$master getName] ne $tap_cell} {
+  } elseif {[$master getName] ne $tap_cell && [$master getName] ni $fill_cells} {
     set cell_area [expr {$cell_area + [area $master]}]
     incr cells
     incr slvt [string match *_ASAP7_75t_SL [$master getName]]

@@ -94,10 +94,31 @@ proc snap_up {value step} {
   expr {ceil($value / $step - 1e-6) * $step}
 }
 
+# Each macro also moves by whole sites, east or west, until an M4 track in x runs through its pins (0.024 um
+# wide on the pin edge). The router reaches pins beside these tracks only with spacing faults.
+proc on_pin_track {x width orientation} {
+  global pin_track_offset pin_track_pitch
+  set pin [expr {$orientation eq "MY" ? $x + $width - 0.024 : $x}]
+  set track [expr {ceil(($pin - $pin_track_offset) / $pin_track_pitch - 1e-6) * $pin_track_pitch + $pin_track_offset}]
+  expr {$track <= $pin + 0.024 + 1e-6}
+}
+
 proc place {inst x y orientation} {
-  global site_width
-  place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] [snap $y 0.048]] \
-    -orientation $orientation
+  global site_width core_left core_right dbu
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set x [snap $x $site_width]
+  set found ""
+  foreach step {0 1 -1 2 -2} {
+    set moved [expr {$x + $step * $site_width}]
+    if {$found eq "" && [on_pin_track $moved $width $orientation]
+        && $moved >= $core_left - 1e-6 && $moved + $width <= $core_right + 1e-6} {
+      set found $moved
+    }
+  }
+  if {$found eq ""} {
+    error "floorplan: no place near x = $x um puts the pins of [$inst getName] on a track"
+  }
+  place_macro -macro_name [$inst getName] -location [list $found [snap $y 0.048]] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
@@ -109,10 +130,15 @@ lassign [macro_size [lindex [dict values $queues] 0]] queue_width queue_height
 set bank_width [snap_up $bank_width $site_width]
 set queue_width [snap_up $queue_width $site_width]
 set queue_channel [snap_up $queue_channel $site_width]
+# Neighbouring macros stand back to back with a gap of two halos between them, and two sites of the row
+# are kept for the moves onto the pin tracks.
 set pairs [expr {[dict size $banks] / 2}]
 set queue_block [expr {2 * $queue_width + $queue_channel}]
-set queues_in_row [expr {$core_width >= $queue_row_least_width}]
-set free_width [expr {$core_width - 2 * $pairs * $bank_width - ($queues_in_row ? $queue_block : 0)}]
+set pair_gap [snap_up [expr {2 * $macro_halo}] $site_width]
+set row_least [expr {$pairs * (2 * $bank_width + $bank_channel_least) + $pairs * $pair_gap + $queue_block + 2 * $site_width}]
+set queues_in_row [expr {$core_width >= $row_least}]
+set gaps [expr {($queues_in_row ? $pairs : $pairs - 1) * $pair_gap}]
+set free_width [expr {$core_width - 2 * $pairs * $bank_width - $gaps - ($queues_in_row ? $queue_block : 0) - 2 * $site_width}]
 set bank_channel [snap [expr {$free_width / $pairs}] $site_width]
 if {$bank_channel < $bank_channel_least} {
   error [format "floorplan: bank channels of %.2f um, under the least of %.1f um" $bank_channel $bank_channel_least]
@@ -127,12 +153,12 @@ set pair 0
 foreach {index_left left index_right right} $banks {
   if {$queues_in_row && $pair == $pairs / 2} {
     set queue_x $x
-    set x [expr {$x + $queue_block}]
+    set x [expr {$x + $queue_block + $pair_gap}]
   }
   place $left $x $bank_y MY
   set x [expr {$x + $bank_width + $bank_channel}]
   place $right $x $bank_y R0
-  set x [expr {$x + $bank_width}]
+  set x [expr {$x + $bank_width + $pair_gap}]
   incr pair
 }
 
@@ -140,7 +166,7 @@ foreach {index_left left index_right right} $banks {
 lassign [dict values $queues] queue0 queue1 queue2 queue3
 if {$queues_in_row} {
   set upper_y [expr {$core_top - $queue_height}]
-  set lower_y [expr {$core_top - 2 * $queue_height}]
+  set lower_y [expr {$upper_y - $queue_height - $pair_gap}]
   place $queue0 $queue_x $upper_y MY
   place $queue1 [expr {$queue_x + $queue_width + $queue_channel}] $upper_y R0
   place $queue2 $queue_x $lower_y MY

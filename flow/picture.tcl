@@ -1,5 +1,4 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set build $::env(FLOW_BUILD)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
@@ -8,10 +7,10 @@ foreach flavor {R L SL} {
 foreach macro {fakeram_256x128 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
-read_def $build/placed.def
+read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins, without the supply straps that would hide them.
+# Cells, macros, pins and signal wires, without the supply straps that would hide them.
 save_image -width 1300 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  $build/placed.png
+  $::env(PICTURE_PNG)

@@ -29,10 +29,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# The SRAMs' supply pins run east-west on M4. The core's M5 straps cross them and join them here.
+# The SRAMs' supply pins run east-west on M4. The core's M5 straps, 5.4 um apart, left only one or two pairs
+# on each 8.4 um queue macro, whose drop then passed the limit. Each macro gets M5 straps of its own at a
+# quarter of that pitch, joined to its M4 pins and to the core's M6 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} \
   -halo $macro_halo
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

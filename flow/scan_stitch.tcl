@@ -91,3 +91,11 @@ dict for {chain flops} $chains {
   $scan_out connect $net
   puts "scan: chain $chain has [llength $flops] flops"
 }
+
+# CHAIN RECORD
+# One line a chain, its number and its flop count, for the shift simulation of the final netlist.
+set record [open $build/scan_chains.txt w]
+dict for {chain flops} $chains {
+  puts $record "$chain [llength $flops]"
+}
+close $record

@@ -198,8 +198,9 @@ set aspect_ratio 1.5
 set core_margin 2.16
 set bank_channel_least 15.0
 set queue_channel 10.0
-set queue_row_least_width 222.0
 set macro_halo 1.08
+set pin_track_offset 0.009
+set pin_track_pitch 0.036
 set tap_distance 25
 set south_pin_layer M5
 set west_pin_layer M4
@@ -214,3 +215,35 @@ set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_L
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE SETTINGS
+# Skew and slew bounds are in ps. The slew bound is the slow corner's aim at register pins and stays
+# below the constraints' clock-path limit, which the clock report holds at every corner.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 50
+set clock_skew_limit 30
+set clock_slew_aim 55
+set macro_clock_lead 3
+set macro_clock_step 40
+set hold_margin 6
+set scan_enable_fanout 64
+
+# ROUTING SETTINGS
+# Fill cells of every flavour, the decap ones first so that they take the larger gaps.
+set fill_cells {}
+foreach flavor $flavors {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+
+# TOOL HOOKS
+# Options that only one router's commands take come from the tool layer. Without it they are left out.
+proc tool_options {step} {
+  return {}
+}
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
