@@ -234,7 +234,22 @@ runs/routed.png: $(BUILD)/route_detail.done flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
 	cp $(BUILD)/routed.png $@
 
-picture: runs/placed.png runs/routed.png
+# The README shows a small copy of the routed layout.
+runs/routed_small.png: $(BUILD)/route_detail.done flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/routed_small.png PICTURE_WIDTH=520 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture_small.log 2>&1
+	cp $(BUILD)/routed_small.png $@
+
+picture: runs/placed.png runs/routed.png runs/routed_small.png
+
+# PORT ORDER
+# The south-edge order handed to the remap engine, written from the routed layout.
+doc/south_port_order.csv: $(BUILD)/route_detail.done flow/port_order.tcl
+	PORT_ORDER_DEF=$(BUILD)/final.def PORT_ORDER_CSV=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/port_order.tcl > $(BUILD)/port_order.log 2>&1 || { tail -5 $(BUILD)/port_order.log; exit 1; }
+
+.PHONY: port-order
+port-order: doc/south_port_order.csv
 
 # CI
 ci-flow: check-layout check-layout-fault equiv early

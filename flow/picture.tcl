@@ -10,7 +10,11 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros, pins and signal wires, without the supply straps that would hide them.
-save_image -width 1300 \
+set width 1300
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)
