@@ -68,7 +68,7 @@ cost rate, area or margin, or break a rule without losing state.
      - serious
      - The live base and CTRL sit in the core domain, reset by the core reset only. Writing the upper word commits
        both halves in one transfer.
-     - ``+test=resets`` (APB reset alone in mid-traffic with escaped frames)
+     - ``+test=apb_reset`` (APB reset alone in mid-traffic with escaped frames)
    * - R7
      - A request with tag 0 is outstanding at a core reset. After the reset tag 0 is reused for frame G, the old
        response of 0 arrives and releases G while it has 15 references.
@@ -81,7 +81,7 @@ cost rate, area or margin, or break a rule without losing state.
        ``ovf_rsp_ready`` depend on the request port.
      - minor
      - The entry is marked due and the request arbiter sends due entries ahead of new ops.
-     - ``+test=backpressure`` (``ovf_req_ready`` and ``ovf_rsp_valid`` random and independent)
+     - ``+test=overflow`` and ``+test=backpressure`` (``ovf_req_ready`` and ``ovf_rsp_valid`` random and independent)
    * - R9
      - At DRAM count 1 a DEC is sent and a second one waits. The zero response sends it, and the word wraps to
        0xFFFFFFFF, so the frame is never released.
@@ -138,15 +138,15 @@ cost rate, area or margin, or break a rule without losing state.
      - minor
      - A request that falls before its acknowledge marks the core's pending access abandoned. Its result is discarded
        and a later request is answered only with its own result.
-     - ``+test=resets`` (APB reset at minimum length during an INSPECT, then a second INSPECT)
+     - ``+test=apb_reset`` (APB reset at minimum length during an INSPECT, then a second INSPECT)
    * - L6
      - ``rst_n`` and ``presetn`` had neither a synchronizer nor a timing budget, so a reset released near a clock edge
        could reach the ready flop a cycle before the port register.
      - serious
      - Each reset passes a two-flop synchronizer in its own domain and only that copy is used. Both pins are
        asynchronous, bounded in the constraints by a maximum delay, and the two cycles are part of the minimum lengths.
-     - ``+test=resets`` (each reset at minimum length, released in every phase of the other clock), sign-off crossing
+     - ``+test=reset_phases`` (each reset at minimum length, released in every phase of the other clock), sign-off crossing
        check
 
-.. note:: The bench run names in this table are assumed and are to be matched to the testbench's runs. The escape
-   model and the bank pipeline model are the two protocol models run by ``make model``.
+The ``+test=`` names are runs of the top testbench. The escape model and the bank pipeline model are the two
+protocol models run by ``make model``.

@@ -1,4 +1,3 @@
-// Transaction-level reference of the counters, reclaim, in-flight table, overflow table and statistics.
 package rce_ref_pkg;
 
   import rce_pkg::*;

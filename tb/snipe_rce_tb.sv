@@ -1,4 +1,3 @@
-// Top testbench of Snipe-RCE, acting as remap engine, memory fabric and software.
 module snipe_rce_tb;
 
   import rce_pkg::*;
@@ -293,10 +292,20 @@ module snipe_rce_tb;
     return beat;
   endfunction
 
+  int fill_queue = -1;          // reclaim frames only of the banks that feed this queue
+
+  // One of the banks that feed reclaim queue q
+  function automatic int queue_bank(int q);
+    int bank = q + RECLAIM_QUEUES * $urandom_range(1);
+    return bank < banks ? bank : q;
+  endfunction
+
   function automatic void refill_reclaim_pool(int index);
     int frame;
-    do frame = random_frame();
-    while (!model.idle(frame) || model.held(frame));
+    do begin
+      frame = random_frame();
+      if (fill_queue >= 0) frame = (queue_bank(fill_queue) << (ROW_W + SLOT_W)) | (frame & 16'h1fff);
+    end while (!model.idle(frame) || model.held(frame) || taken.exists(frame));
     gen_pool[index] = frame;
   endfunction
 
@@ -911,17 +920,49 @@ module snipe_rce_tb;
     int wait_first = 0;
     int stalled = 0;
     real rate;
+
+    // Each reclaim queue in turn is filled alone through its own banks until they stop. Its depth then shows that
+    // it holds its 508 frames before it stops them.
+    for (int q = 0; q < RECLAIM_QUEUES; q++) begin
+      int depth = 0;
+      expect_write(REG_CTRL, 32'h0);
+      fill_queue = q;
+      gen_pool.delete();
+      for (int i = 0; i < 16; i++) begin
+        gen_pool.push_back(0);
+        refill_reclaim_pool(i);
+      end
+      gen_mode = 2;
+      stalled = 0;
+      while (stalled < 200) begin
+        cycles(1);
+        stalled = upd_ready === 1'b1 ? 0 : stalled + 1;
+      end
+      foreach (model.reclaim[frame]) if (bank_of(frame) % RECLAIM_QUEUES == q) depth += model.reclaim[frame];
+      if (depth < 480) fail($sformatf("the banks of reclaim queue %0d stopped with %0d frames in it", q, depth));
+      gen_mode = 0;
+      expect_write(REG_CTRL, 32'h1);
+      wait_updates_sent();
+      flush_counts();
+      drain();
+    end
+    check_stats();
+
+    // Then every queue together, with a share of the frames held in flight
+    fill_queue = -1;
     expect_write(REG_CTRL, 32'h0);
+    gen_pool.delete();
     for (int i = 0; i < 64; i++) begin
       gen_pool.push_back(0);
       refill_reclaim_pool(i);
     end
+    stalled = 0;
     gen_mode = 2;
     gen_hold_pct = 5;
     hold_min = 3000;
     hold_max = 5000;
     // Filling until a queue has no room also stops its banks, which must then hold their reads.
-    while (model.stat[STAT_RECLAIMS] < 2100 && stalled < 200) begin
+    while (model.stat[STAT_RECLAIMS] < 2100 + 4 * 480 && stalled < 200) begin
       cycles(1);
       stalled = upd_ready === 1'b1 ? 0 : stalled + 1;
     end
@@ -931,7 +972,7 @@ module snipe_rce_tb;
       int deepest = 0;
       foreach (model.reclaim[frame]) depth[bank_of(frame) % RECLAIM_QUEUES] += model.reclaim[frame];
       foreach (depth[q]) if (depth[q] > deepest) deepest = depth[q];
-      // Each queue holds 512 frames, less room for the pushes in flight, before its banks stop.
+      // Each queue holds 508 frames, less room for the pushes in flight, before its banks stop.
       if (deepest < 480) fail($sformatf("the banks stopped with the deepest reclaim queue at %0d frames (%p)", deepest, depth));
     end
     expect_write(REG_CTRL, 32'h1);
@@ -957,26 +998,34 @@ module snipe_rce_tb;
     drain();
     check_stats();
 
-    // Sixty-four frames held in flight go round their queues while new reclaims arrive, so that two requeues and
-    // two bank pushes reach one queue in the same cycle.
-    begin
+    // Frames held in flight go round one queue while new reclaims from both its banks arrive, so that two requeues
+    // and two bank pushes reach that queue in the same cycle. Queue by queue.
+    for (int q = 0; q < RECLAIM_QUEUES; q++) begin
       int frames[$];
-      fresh_frames(frames, INFLT_ENTRIES);
+      fill_queue = q;
+      frames.delete();
+      repeat (INFLT_ENTRIES) frames.push_back(fresh_frame(queue_bank(q)));
       raise_all(frames, 1);
       foreach (frames[i]) alloc_queue.push_back(frames[i]);
       wait_allocs_sent();
       ops_all(frames, OP_DEC, 1);
+      gen_pool.delete();
+      for (int i = 0; i < 32; i++) begin
+        gen_pool.push_back(0);
+        refill_reclaim_pool(i);
+      end
       gen_hold_pct = 0;
       gen_mode = 2;
-      cycles(2000);
+      cycles(700);
       gen_mode = 0;
       wait_updates_sent();
       foreach (frames[i]) retire_queue.push_back(frames[i]);
       wait_retires_sent();
       flush_counts();
       drain();
-      check_stats();
     end
+    fill_queue = -1;
+    check_stats();
   endtask
 
   // Hot frames climb through 14 and 15 into DRAM and fall back to zero, against a random fabric.
@@ -1046,25 +1095,6 @@ module snipe_rce_tb;
     drain();
     check_inspect(f);
 
-    // R9: DEC past zero in DRAM
-    f = fresh_frame();
-    to_dram(f, 1);
-    drain();
-    send(beat_of(f, OP_DEC, f, OP_DEC));
-    drain();
-    check_inspect(f);
-
-    // DEC, DEC, INC at DRAM count 2
-    f = fresh_frame();
-    to_dram(f, 2);
-    drain();
-    hold_all_responses = 1'b1;
-    send(beat_of(f, OP_DEC, f, OP_DEC, f, OP_INC));
-    wait_updates_sent();
-    cycles(40);
-    release_all_responses();
-    drain();
-
     // Three DECs, one of them surplus, against an outstanding ADD that returns 2
     f = fresh_frame();
     to_dram(f, 3);
@@ -1078,6 +1108,86 @@ module snipe_rce_tb;
     cycles(40);
     release_all_responses();
     drain();
+
+    // F and G share a bank. G's INC waits at the escape FIFO head behind G's pending DEC, F's ops queue behind it,
+    // and F's zero response marks them dead.
+    f = fresh_frame(2);
+    g = fresh_frame(2);
+    to_dram(f, 1);
+    to_dram(g, 5);
+    drain();
+    hold_all_responses = 1'b1;
+    send(beat_of(f, OP_DEC, g, OP_DEC));
+    send(beat_of(g, OP_DEC, g, OP_INC, f, OP_INC, f, OP_DEC));
+    wait_updates_sent();
+    cycles(60);
+    force_frame.push_back(f);
+    cycles(60);
+    release_all_responses();
+    drain();
+    check_inspect(f);
+    check_inspect(g);
+
+    // An INC waits behind a held DEC of its frame while the zero response releases the entry, and ops of other
+    // banks join their own entries meanwhile. The INC must find the released entry and count as INC_ZERO.
+    begin
+      int others[$];
+      f = fresh_frame(0);
+      for (int b = 1; b < banks; b++) others.push_back(fresh_frame(b));
+      to_dram(f, 1);
+      dram_all(others, 10);
+      drain();
+      hold_all_responses = 1'b1;
+      ops_all(others, OP_INC, 1);
+      wait_updates_sent();
+      cycles(30);
+      send(beat_of(f, OP_DEC));
+      wait_updates_sent();
+      cycles(30);
+      send(beat_of(f, OP_DEC, f, OP_INC));
+      wait_updates_sent();
+      cycles(20);
+      ops_all(others, OP_INC, 1);
+      wait_updates_sent();
+      cycles(30);
+      force_frame.push_back(f);
+      ops_all(others, OP_INC, 6);
+      cycles(80);
+      release_all_responses();
+      drain();
+    end
+
+    // An INC waits behind a held DEC of its frame, and ops of other banks join their own entries meanwhile. Once
+    // the frame's response returns, its held ops must go out while the other frames' responses are still held.
+    begin
+      int others[$];
+      f = fresh_frame(0);
+      for (int b = 1; b < banks; b++) others.push_back(fresh_frame(b));
+      to_dram(f, 9);
+      dram_all(others, 10);
+      drain();
+      hold_all_responses = 1'b1;
+      ops_all(others, OP_INC, 1);
+      wait_updates_sent();
+      cycles(30);
+      send(beat_of(f, OP_DEC));
+      wait_updates_sent();
+      cycles(30);
+      send(beat_of(f, OP_DEC, f, OP_INC));
+      wait_updates_sent();
+      cycles(20);
+      ops_all(others, OP_INC, 1);
+      wait_updates_sent();
+      cycles(30);
+      repeat (4) begin
+        force_frame.push_back(f);
+        cycles(60);
+      end
+      force_frame.delete();
+      check(model.settled(f));
+      release_all_responses();
+      drain();
+    end
 
     // Zero responses for three frames of one bank come back to back, bank after bank, so that RELEASEs meet at the
     // bank's slot.
@@ -1306,14 +1416,21 @@ module snipe_rce_tb;
   endtask
 
   task automatic run_backpressure();
+    int escaped[$];
     row_bursts();
     check_stats();
+
+    // R8: escaped frames in the mix, with ovf_req_ready and ovf_rsp_valid random and independent
+    fresh_frames(escaped, 24);
+    dram_all(escaped, 17);
+    drain();
     make_pool(1024);
+    foreach (escaped[i]) gen_pool.push_back(escaped[i]);
     free_ready_pct = 30;
     req_ready_pct = 30;
     rsp_valid_pct = 40;
     latency_max = 40;
-    gen_cap = 16;
+    gen_cap = 0;
     gen_inc_pct = 50;
     gen_hold_pct = 30;
     hold_min = 50;
@@ -1383,24 +1500,35 @@ module snipe_rce_tb;
     drain();
     check_inspect(f);
 
-    // F and G share a bank. G's INC waits at the escape FIFO head behind G's pending DEC, F's ops queue behind it,
-    // and F's zero response marks them dead.
-    f = fresh_frame(2);
-    g = fresh_frame(2);
+    // R9: DEC past zero in DRAM
+    f = fresh_frame();
     to_dram(f, 1);
-    to_dram(g, 5);
     drain();
-    hold_all_responses = 1'b1;
-    send(beat_of(f, OP_DEC, g, OP_DEC));
-    send(beat_of(g, OP_DEC, g, OP_INC, f, OP_INC, f, OP_DEC));
-    wait_updates_sent();
-    cycles(60);
-    force_frame.push_back(f);
-    cycles(60);
-    release_all_responses();
+    send(beat_of(f, OP_DEC, f, OP_DEC));
     drain();
     check_inspect(f);
-    check_inspect(g);
+
+    // DEC, DEC, INC at DRAM count 2
+    f = fresh_frame();
+    to_dram(f, 2);
+    drain();
+    hold_all_responses = 1'b1;
+    send(beat_of(f, OP_DEC, f, OP_DEC, f, OP_INC));
+    wait_updates_sent();
+    cycles(40);
+    release_all_responses();
+    drain();
+
+    // DEC, DEC, DEC at DRAM count 2
+    f = fresh_frame();
+    to_dram(f, 2);
+    drain();
+    hold_all_responses = 1'b1;
+    send(beat_of(f, OP_DEC, f, OP_DEC, f, OP_DEC));
+    wait_updates_sent();
+    cycles(40);
+    release_all_responses();
+    drain();
 
     // Lanes and INSPECTs of banks out of range, where the design is built with fewer than 8 banks
     if (banks < MAX_BANKS) begin
