@@ -255,6 +255,16 @@ pipeline model takes one lane per cycle, with a queue of two, an escape FIFO of 
 has no INSPECT or reset. Larger sizes (two banks, or two frames with two entries) passed 15 million states without
 finishing in 400 s.
 
+RTL freeze
+==========
+
+The RTL is frozen as of the commit that adds this section. The first whole sign-off of the six-bank layout passed
+every layout, timing, IR, DRC and LVS check, and the bench, coverage and mutants checks pass on the RTL as it
+stands. From here on an RTL change needs a reason from a report, a review or a failing test, and the reason goes
+into its commit. The south-edge port order that the remap engine follows is written down at the freeze in
+``doc/south_port_order.csv``, made from the routed layout by ``make port-order``, and summarized by group in the
+integration notes, section Pins.
+
 Memories
 ========
 
