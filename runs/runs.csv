@@ -11,3 +11,4 @@ six_banks,global route,0.121,0.000,0.006,0,,19484
 six_banks,detailed route,0.139,0.000,0.005,0,0,19484
 six_banks,sign-off slack and ir,0.145,0.000,0.005,0,,
 six_banks,sign-off,0.145,0.000,0.005,0,0,19348
+frozen_signoff,sign-off,0.145,0.000,0.005,0,0,19348
