@@ -1051,6 +1051,29 @@ module snipe_rce_tb;
     check_pool(48);
   endtask
 
+  // Frame f of bank 0 goes to DRAM at count, every other bank gets a frame with a held response, and f then gets a
+  // held DEC followed by DEC, INC, so that its INC parks behind a pending DEC.
+  task automatic park_inc_behind_dec(input int count, output int f, ref int others[$]);
+    f = fresh_frame(0);
+    for (int b = 1; b < banks; b++) others.push_back(fresh_frame(b));
+    to_dram(f, count);
+    dram_all(others, 10);
+    drain();
+    hold_all_responses = 1'b1;
+    ops_all(others, OP_INC, 1);
+    wait_updates_sent();
+    cycles(30);
+    send(beat_of(f, OP_DEC));
+    wait_updates_sent();
+    cycles(30);
+    send(beat_of(f, OP_DEC, f, OP_INC));
+    wait_updates_sent();
+    cycles(20);
+    ops_all(others, OP_INC, 1);
+    wait_updates_sent();
+    cycles(30);
+  endtask
+
   // Response order and arrival are steered through the fabric, so these cases need the rules' exact outcome.
   task automatic run_escape();
     int f;
@@ -1132,24 +1155,7 @@ module snipe_rce_tb;
     // banks join their own entries meanwhile. The INC must find the released entry and count as INC_ZERO.
     begin
       int others[$];
-      f = fresh_frame(0);
-      for (int b = 1; b < banks; b++) others.push_back(fresh_frame(b));
-      to_dram(f, 1);
-      dram_all(others, 10);
-      drain();
-      hold_all_responses = 1'b1;
-      ops_all(others, OP_INC, 1);
-      wait_updates_sent();
-      cycles(30);
-      send(beat_of(f, OP_DEC));
-      wait_updates_sent();
-      cycles(30);
-      send(beat_of(f, OP_DEC, f, OP_INC));
-      wait_updates_sent();
-      cycles(20);
-      ops_all(others, OP_INC, 1);
-      wait_updates_sent();
-      cycles(30);
+      park_inc_behind_dec(1, f, others);
       force_frame.push_back(f);
       ops_all(others, OP_INC, 6);
       cycles(80);
@@ -1161,24 +1167,7 @@ module snipe_rce_tb;
     // the frame's response returns, its held ops must go out while the other frames' responses are still held.
     begin
       int others[$];
-      f = fresh_frame(0);
-      for (int b = 1; b < banks; b++) others.push_back(fresh_frame(b));
-      to_dram(f, 9);
-      dram_all(others, 10);
-      drain();
-      hold_all_responses = 1'b1;
-      ops_all(others, OP_INC, 1);
-      wait_updates_sent();
-      cycles(30);
-      send(beat_of(f, OP_DEC));
-      wait_updates_sent();
-      cycles(30);
-      send(beat_of(f, OP_DEC, f, OP_INC));
-      wait_updates_sent();
-      cycles(20);
-      ops_all(others, OP_INC, 1);
-      wait_updates_sent();
-      cycles(30);
+      park_inc_behind_dec(9, f, others);
       repeat (4) begin
         force_frame.push_back(f);
         cycles(60);
