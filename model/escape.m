@@ -765,8 +765,8 @@ begin
   end;
 end;
 
--- RULES
-startstate
+-- Everything that a core reset clears: queues, FIFOs, slots, counters, the reference, the table and the pipeline.
+procedure clear_core();
 begin
   for b: bank_t do
     undefine queue[b];
@@ -778,8 +778,6 @@ begin
   end;
   for f: frame_t do
     counter[f] := 0;
-    undefine dram[f];
-    dram[f].valid := false;
     reference[f].count := 0;
     reference[f].escaped := false;
     reference[f].owed_push := 0;
@@ -796,6 +794,16 @@ begin
   last_write.valid := false;
   undefine request;
   request.valid := false;
+end;
+
+-- RULES
+startstate
+begin
+  clear_core();
+  for f: frame_t do
+    undefine dram[f];
+    dram[f].valid := false;
+  end;
   for s: slot_t do
     undefine fabric[s];
     fabric[s].state := EMPTY;
@@ -895,32 +903,7 @@ rule "core reset"
   resets < RESETS
 ==>
 begin
-  for b: bank_t do
-    undefine queue[b];
-    queue_count[b] := 0;
-    undefine fifo[b];
-    fifo_count[b] := 0;
-    undefine slot[b];
-    slot[b].valid := false;
-  end;
-  for f: frame_t do
-    counter[f] := 0;
-    reference[f].count := 0;
-    reference[f].escaped := false;
-    reference[f].owed_push := 0;
-    reference[f].awaiting_release := false;
-  end;
-  for e: entry_t do
-    undefine entries[e];
-    entries[e].state := FREE;
-  end;
-  for s: stage_t do
-    clear_stage(s);
-  end;
-  undefine last_write;
-  last_write.valid := false;
-  undefine request;
-  request.valid := false;
+  clear_core();
   generation := (generation + 1) % GENERATIONS;
   resets := resets + 1;
 end;
