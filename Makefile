@@ -96,7 +96,7 @@ gds: $(BUILD)/gds.done
 
 # CHECKS
 # The layout check holds the floorplan and the placed design to the floorplan and scan targets. Its fault
-# case plants three faults and must report each.
+# case plants four faults and must report each.
 INPUTS_check = $(BUILD)/3_power.odb $(BUILD)/5_placed.odb flow/check_layout.tcl $(LAYOUT_SETUP)
 $(BUILD)/check.hash: $(BUILD)/place_detail.done
 $(BUILD)/check.done: $(BUILD)/check.hash
@@ -112,6 +112,7 @@ $(BUILD)/check_fault.done: $(BUILD)/check_fault.hash
 	grep -q "^check: FAIL channel/bank0" $(BUILD)/check_fault.log
 	grep -q "^check: FAIL south_order" $(BUILD)/check_fault.log
 	grep -q "^check: FAIL pin_sides" $(BUILD)/check_fault.log
+	grep -q "^check: FAIL frozen_outline" $(BUILD)/check_fault.log
 	cp $< $@
 
 INPUTS_equiv = $(BUILD)/placed_equiv.v $(BUILD)/synth/ref/ref.v

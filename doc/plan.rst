@@ -473,41 +473,45 @@ and nothing is added to reach a size.
 Core size
 ---------
 
-The cell area at six banks is an estimate. The floorplan of the eight-bank netlist measured 10,800 um2 of cells, with
-every flop at the area of its scan twin, for 68,247 cells, and we scale that by the cell count. The die is 1.5:1 and the
-core lies 2.16 um inside it.
+The outline is fixed since RTL freeze. It was derived from the floorplan of the frozen netlist, which measured the
+cells with every flop at the area of its scan twin. The die is 1.5 times as wide as it is high, and the core lies
+2.16 um inside it, so a die height h gives a core of (1.5 h - 4.32) x (h - 4.32) um.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 22 38
 
    * - item
-     - area (um2)
+     - figure
      - basis
    * - 57,434 cells with scan flops
-     - 9,090
-     - trial synthesis count, area scaled (estimate)
-   * - 6 banks at 16.72 x 84 um
-     - 8,427
+     - 9,116.8 um2
+     - floorplan of the frozen netlist
+   * - 6 banks and 4 queue macros
+     - 9,550.5 um2
      - LEF
-   * - 4 queue macros at 8.36 x 33.6 um
-     - 1,124
-     - LEF
-   * - total
-     - 18,640
-     - estimate
    * - core at 53% utilization
-     - 35,170
-     - estimate
-   * - die at 1.5:1
-     - 235.1 x 156.7 um
-     - estimate
+     - 35,221 um2
+     - (9,116.8 + 9,550.5) / 0.53
+   * - die height h
+     - 156.84 um
+     - (1.5 h - 4.32) (h - 4.32) = 35,221
+   * - rows of 0.27 um
+     - 565
+     - (h - 4.32) / 0.27, rounded
+   * - sites of 0.054 um
+     - 4,277
+     - (1.5 h - 4.32) / 0.054, rounded
    * - core
-     - 230.8 x 152.4 um
-     - estimate
+     - 230.958 x 152.550 um
+     - rows and sites
+   * - die
+     - 235.278 x 156.870 um, 36,908 um2
+     - core and margin
 
-.. note:: The floorplan of the six-bank netlist gives the measured cell area and core size, which replace the estimated
-   rows. Measured figures pending.
+The rows, sites and margin are settings of the flow, which the floorplan takes as given instead of computing them from
+the netlist that it reads. The layout check holds the core to them, the starting utilization to 53% and the aspect ratio to 1.5. The
+specification's limits hold the die area between 36,500 and 36,950 um2.
 
 The macros take about half of the design area, so the standard cells fill about 35% of the area left to them. The spare
 area sits mostly in the south band, where the five interfaces need the routing.
@@ -518,8 +522,8 @@ Macro row
 The north row needs 6 x 16.72 um of banks, three bank channels of at least 15 um and the queue stack of 2 x 8.36 um
 around its 10 um channel, 172.0 um in all. The macro widths and the queue channel are rounded up to whole sites, three
 gaps of 2.16 um separate the pairs and the stack, and two sites are kept for the moves onto the pin tracks, which brings
-the least row to 178.8 um. Against the estimated core width of 230.8 um this leaves about 52 um, which widens each bank
-channel to about 32 um (estimate). The queue macros move to the ends of the south band only below 178.8 um, which a
+the least row to 178.8 um. Against the core width of 230.958 um this leaves about 52 um, which widens each bank
+channel to 32.35 um. The queue macros move to the ends of the south band only below 178.8 um, which a
 1.5:1 outline cannot reach at this area. The stack of two queue pairs is 69.4 um tall with its gap, within the 84 um
 of the bank row.
 

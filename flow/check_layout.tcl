@@ -34,6 +34,13 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 verdict outline [expr {abs($ratio - $aspect_ratio) < 0.01 * $aspect_ratio}] \
   [format "die %.3f x %.3f um, width over height %.3f" [um [$die dx]] [um [$die dy]] $ratio]
+set core_rows_found [expr {int(round([um [$core dy]] / $row_height))}]
+set core_sites_found [expr {int(round([um [$core dx]] / $site_width))}]
+verdict frozen_outline [expr {$core_rows_found == $core_rows && $core_sites_found == $core_sites
+                              && [$core xMin] == [$die xMin] + round($core_margin * $dbu)
+                              && [$core yMin] == [$die yMin] + round($core_margin * $dbu)}] \
+  [format "core of %d rows of %d sites, %.3f um inside the die, against %d rows of %d sites" \
+    $core_rows_found $core_sites_found [um [expr {[$core xMin] - [$die xMin]}]] $core_rows $core_sites]
 
 # UTILIZATION AND THRESHOLD VOLTAGES
 # Before placement the cells must fill the starting share of the core. After it, repair only adds. Taps,

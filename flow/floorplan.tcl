@@ -35,15 +35,9 @@ puts [format "floorplan: %d instances, %d flops, cell area %.1f um2 with scan, m
   [llength [$block getInsts]] $flops $cell_area $macro_area]
 
 # OUTLINE
-# The die is aspect_ratio times as wide as it is high, and its core, core_margin inside, holds cells and
-# macros at the starting utilization: (r h - 2 m) (h - 2 m) = core area, solved for the die height h.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set r $aspect_ratio
-set m $core_margin
-set die_height [expr {($m * ($r + 1) + sqrt($m * $m * ($r + 1) * ($r + 1) - $r * (4 * $m * $m - $core_target))) / $r}]
-set rows [expr {int(round(($die_height - 2 * $m) / $row_height))}]
-set sites [expr {int(round(($r * $die_height - 2 * $m) / $site_width))}]
-initialize_floorplan -rows $rows -sites $sites -core_space $m -site $site
+# The outline is fixed since RTL freeze. The plan derives its rows and sites from the frozen netlist's measured
+# area at the starting utilization and aspect ratio.
+initialize_floorplan -rows $core_rows -sites $core_sites -core_space $core_margin -site $site
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -56,7 +50,7 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows of %d sites, utilization %.1f%%" \
-  $die_width $die_height $core_width [expr {$core_top - $core_bottom}] $rows $sites \
+  $die_width $die_height $core_width [expr {$core_top - $core_bottom}] $core_rows $core_sites \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * ($core_top - $core_bottom))}]]
 
 # MACROS BY QUERY

@@ -193,9 +193,13 @@ proc clock_port {inst} {
 }
 
 # FLOORPLAN SETTINGS
+# The outline is frozen: 565 rows of 4277 sites inside a 2.16 um margin, a die of 235.278 x 156.870 um. The
+# layout check holds utilization and aspect ratio to the two figures below.
 set utilization 0.53
 set aspect_ratio 1.5
 set core_margin 2.16
+set core_rows 565
+set core_sites 4277
 set bank_channel_least 15.0
 set queue_channel 10.0
 set macro_halo 1.08

@@ -72,6 +72,14 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# OUTLINE
+# Fixed at RTL freeze: the die that gives 53% starting utilization of the frozen netlist at 1.5:1
+# (235.28 x 156.87 um, 36,908 um2 in the frozen design's sign-off).
+[[goal]]
+figure = "die_area_um2"
+min = 36500
+max = 36950
+
 # THROUGHPUT
 [[goal]]
 figure = "bench_updates_per_cycle"
