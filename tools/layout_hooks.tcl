@@ -4,6 +4,9 @@ proc tool_options {step} {
     clock_tree_synthesis {
       return [list -max_skew $::clock_skew_limit -max_sink_slew $::clock_slew_aim]
     }
+    eco_repair_timing {
+      return [list -few_cells]
+    }
     default {
       return {}
     }

@@ -25,17 +25,24 @@ endef
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 define layout
-FLOW_BUILD=$(BUILD) FLOW_SDC=$(FUNC_SDC) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(BUILD)/synth/synth.v SCAN_EN_FREE=1 \
+$(call layout_in,$(1),$(2),$(BUILD))
+endef
+
+# The same in another build folder $(3), such as the ECO's.
+define layout_in
+FLOW_BUILD=$(3) FLOW_SDC=$(FUNC_SDC) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(BUILD)/synth/synth.v SCAN_EN_FREE=1 \
   FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 ! grep -E 'WARNING STA-[0-9]+\] .*(not found|does nothing)' $(2)
 endef
 
 # LAYOUT REPORTS
-# $(1) is the mode, $(2) the corner, $(3) the mode's constraints and $(4) the log. Reports read the
-# constraints as sign-off does, with scan_en held in each mode. The caller decides on the exit code.
+# $(1) is the mode, $(2) the corner, $(3) the mode's constraints and $(4) the log, and $(5) the build folder if
+# not $(BUILD). Reports read the constraints as sign-off does, with scan_en held in each mode. The caller
+# decides on the exit code.
 define clock_report
-CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=$(3) CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef \
-  FLOW_BUILD=$(BUILD) FLOW_SDC=$(FUNC_SDC) FLOW_THREADS=$(THREADS) laypnr -exit flow/clock_report.tcl > $(4) 2>&1
+CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=$(3) CLOCK_DB=$(or $(5),$(BUILD))/final.odb \
+  CLOCK_SPEF=$(or $(5),$(BUILD))/final.spef FLOW_BUILD=$(or $(5),$(BUILD)) FLOW_SDC=$(FUNC_SDC) FLOW_THREADS=$(THREADS) \
+  laypnr -exit flow/clock_report.tcl > $(4) 2>&1
 endef
 
 # GATE SIMULATION
@@ -78,3 +85,11 @@ endef
 
 # The layout may choose any flavour, so the proof reads all of them.
 equiv_libraries = $(foreach vt,LVT RVT SLVT,$(call kit_libraries,$(vt),SS)) $(MACRO_LIBS)
+
+# $(1) is the mode, $(2) the corner, $(3) max or min, $(4) the database, $(5) its parasitics, $(6) the summary
+# and $(7) the log.
+define path_report
+PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_SIDE=$(3) PATHS_SDC=constraints/$(1).sdc PATHS_DB=$(4) PATHS_SPEF=$(5) \
+  PATHS_OUT=$(6) FLOW_BUILD=$(BUILD) FLOW_SDC=$(FUNC_SDC) FLOW_THREADS=$(THREADS) \
+  laypnr -exit flow/path_report.tcl > $(7) 2>&1 || { tail -20 $(7); exit 1; }
+endef
