@@ -138,11 +138,12 @@ MODES := func shift
 CORNERS := ss tt ff
 ROUTED := $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.v
 
-# The layout check on the routed design: outline, utilization, SLVT share, pins, keep-outs and chains.
+# The layout check on the routed design: outline, utilization, SLVT share, pins, keep-outs and chains. It also
+# writes the outline, macros and pins, which the ECO must keep.
 INPUTS_check_final = $(ROUTED) flow/check_layout.tcl $(LAYOUT_SETUP)
 $(BUILD)/check_final.hash: $(BUILD)/route_detail.done
 $(BUILD)/check_final.done: $(BUILD)/check_final.hash
-	CHECK_DB=$(BUILD)/final.odb $(call layout,flow/check_layout.tcl,$(BUILD)/check_final.log)
+	CHECK_DB=$(BUILD)/final.odb CHECK_FACTS=$(BUILD)/layout_facts.txt $(call layout,flow/check_layout.tcl,$(BUILD)/check_final.log)
 	cp $< $@
 
 # Clock insertion, skew and slew on the extracted wires, in every mode at every corner.
@@ -211,9 +212,21 @@ $(BUILD)/reset_outputs_fault.done: $(BUILD)/reset_outputs_fault.hash
 OWN_CHECKS := check_final clock_report clock_report_fault scan_shift scan_shift_fault reset_outputs reset_outputs_fault
 own-checks: $(foreach check,$(OWN_CHECKS),$(BUILD)/$(check).done) check-layout check-layout-fault
 
+# KIT UPDATE AND ECO
+include eco/kit.mk
+include eco/eco.mk
+
+# HAND-OFF VIEWS
+# The views are written from the ECO database, with the updated kit's Liberty and extraction rules.
+VIEWS_DB := $(ECO)/final.odb
+VIEWS_LIB_DIR := $(KIT_DIR)/lib
+VIEWS_RULES := $(KIT_DIR)/rcx_patterns.rules
+include flow/views.mk
+$(foreach stamp,$(VIEWS_STAMPS),$(stamp:.done=.hash)): $(ECO)/eco_gds.done
+
 # SIGN-OFF
-# The whole run of the sign-off command on the routed design, then the project's own checks. Both run to the
-# end, and the target fails if either fails.
+# The whole run of the sign-off command on the frozen design and then on the ECO database, each after the
+# project's own checks of it. Every part runs to the end, and the target fails if any fails.
 SIGNOFF_JOBS := 4
 SIGNOFF_ARGS :=
 
@@ -222,7 +235,29 @@ signoff: $(BUILD)/gds.done
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory -k eco eco-own-checks views views-check views-check-fault || status=1; \
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(ECO)/signoff.log 2>&1 || status=1; \
+	cat $(ECO)/signoff.log; \
 	exit $$status
+
+# PATH SUMMARIES
+# The five worst setup paths at SS in functional mode, the five worst hold paths at FF in both modes, and the
+# worst path of each interface, for the run records. $(1) is the database, $(2) its parasitics and $(3) the
+# summary.
+define path_summaries
+$(call path_report,func,ss,max,$(1),$(2),$(3).func_ss,$(3).func_ss.log)
+$(call path_report,func,ff,min,$(1),$(2),$(3).func_ff,$(3).func_ff.log)
+$(call path_report,shift,ff,min,$(1),$(2),$(3).shift_ff,$(3).shift_ff.log)
+cat $(3).func_ss > $(3)
+tail -n +2 $(3).func_ff >> $(3)
+tail -n +2 $(3).shift_ff >> $(3)
+endef
+
+$(BUILD)/paths.csv: $(BUILD)/route_detail.done flow/path_report.tcl
+	$(call path_summaries,$(BUILD)/final.odb,$(BUILD)/final.spef,$@)
+
+.PHONY: paths
+paths: $(BUILD)/paths.csv
 
 # PICTURES
 runs/placed.png: $(BUILD)/place_detail.done flow/picture.tcl

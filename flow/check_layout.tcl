@@ -273,6 +273,59 @@ if {$placed} {
     "[dict size $visited] of [dict size $flops] scan flops are on a chain"
 }
 
+# KIT UPDATE
+# After the kit update no banned cell may stay, and the ECO keeps the frozen database's outline, macros and
+# pins exactly.
+if {[info exists ::env(FLOW_KIT)]} {
+  set left {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $kit_banned} {
+      dict incr left [[$inst getMaster] getName]
+    }
+  }
+  verdict banned [expr {![dict size $left]}] [expr {[dict size $left] ? "banned cells left: $left" : "no cell of [llength $kit_banned] banned ones"}]
+}
+
+# The outline, each macro's place and each pin's shapes, as lines of text. The frozen database's lines are
+# written once and compared with the ECO's.
+set facts [list "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]" "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"]
+foreach inst $macros {
+  lappend facts "macro [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]"
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend facts "pin [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+}
+set facts [lsort $facts]
+if {[info exists ::env(CHECK_FACTS)]} {
+  set out [open $::env(CHECK_FACTS) w]
+  puts $out [join $facts \n]
+  close $out
+}
+if {[info exists ::env(CHECK_FROZEN_FACTS)]} {
+  set in [open $::env(CHECK_FROZEN_FACTS)]
+  set frozen [split [string trim [read $in]] \n]
+  close $in
+  set lost {}
+  set new {}
+  foreach line $frozen {
+    if {$line ni $facts} {
+      lappend lost $line
+    }
+  }
+  foreach line $facts {
+    if {$line ni $frozen} {
+      lappend new $line
+    }
+  }
+  verdict frozen [expr {![llength $lost] && ![llength $new]}] [expr {[llength $lost] || [llength $new]
+    ? "[llength $lost] lines of the frozen database differ, such as [lrange $lost 0 2], against [lrange $new 0 2]"
+    : "outline, [llength $macros] macros and [llength [$block getBTerms]] pins as in the frozen database"}]
+}
+
 # VERDICT
 if {$failures} {
   puts "check: FAIL, $failures failures"

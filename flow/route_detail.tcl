@@ -26,7 +26,7 @@ set physical_cells [list $tap_cell {*}$fill_cells]
 write_verilog -remove_cells $physical_cells $build/final.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_rules
 write_spef $build/final.spef
 read_spef $build/final.spef
 report_checks -corner ss -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded -digits 1 \

@@ -1,6 +1,22 @@
 # KIT
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
+set macro_lib_dir $platform/lib/NLDM
+set rc_script $platform/setRC.tcl
+set rc_rules $platform/rcx_patterns.rules
+
+# KIT UPDATE
+# An updated copy of the standard cells' Liberty and of the RC files, written at build time, takes the place of
+# the installed files. Its banned cells have no timing model and stay unused.
+set kit_banned {}
+if {[info exists ::env(FLOW_KIT)]} {
+  set lib_dir $::env(FLOW_KIT)/lib
+  set rc_script $::env(FLOW_KIT)/setRC.tcl
+  set rc_rules $::env(FLOW_KIT)/rcx_patterns.rules
+  set banned_file [open $::env(FLOW_KIT)/banned.txt]
+  set kit_banned [split [string trim [read $banned_file]] \n]
+  close $banned_file
+}
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set flavors {R L SL}
 set macro_masters {fakeram_256x128 fakeregfile_128x64}
@@ -18,19 +34,30 @@ set threads $::env(FLOW_THREADS)
 # Setup is closed at SS and hold at both corners. The SRAM views are typical only and serve at both.
 set corners {ss SS ff FF}
 
+# The kit's files are compressed but for the sequential cells. A copy may hold them either way.
+proc kit_library {name} {
+  global lib_dir
+  foreach file [list $lib_dir/$name $lib_dir/$name.gz] {
+    if {[file exists $file]} {
+      return $file
+    }
+  }
+  error "no Liberty file $name in $lib_dir"
+}
+
 proc corner_libraries {corner} {
-  global lib_dir flavors macro_masters
+  global macro_lib_dir flavors macro_masters
   set files {}
   foreach flavor $flavors {
     set vt ${flavor}VT
-    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files [kit_library asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib]
+    lappend files [kit_library asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib]
+    lappend files [kit_library asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib]
+    lappend files [kit_library asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib]
+    lappend files [kit_library asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
   }
   foreach macro $macro_masters {
-    lappend files $lib_dir/$macro.lib
+    lappend files $macro_lib_dir/$macro.lib
   }
   return $files
 }
@@ -125,8 +152,8 @@ proc check_supplies {stage} {
 # PARASITICS
 # M8 and M9 carry only power and get the extraction rules' resistance, which the kit's RC script lacks.
 proc set_parasitics {} {
-  global platform
-  source $platform/setRC.tcl
+  global rc_script
+  source $rc_script
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
@@ -135,6 +162,7 @@ proc set_parasitics {} {
 # Flops without a scan twin and latches stay out, and so do SLVT sequential cells, which the kit's
 # announced update bars. The x1p and xp sizes stay out as in the kit's own flow.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* DFF*_SL SDF*_SL}
+lappend dont_use {*}$kit_banned
 set tap_cell TAPCELL_ASAP7_75t_R
 
 # Every DFFHQN becomes the SDFH of the same drive, and every DFFLQN the SDFL.
@@ -234,12 +262,19 @@ set macro_clock_step 40
 set hold_margin 6
 set scan_enable_fanout 64
 
+# ECO SETTINGS
+# The frozen design's hold slack at FF came within 0.4 ps of sign-off's on the flow's own extraction, so the
+# ECO repairs hold to 3 ps on that extraction.
+set eco_hold_margin 3
+
 # ROUTING SETTINGS
 # Fill cells of every flavour, the decap ones first so that they take the larger gaps.
 set fill_cells {}
 foreach flavor $flavors {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    if {"${cell}_ASAP7_75t_$flavor" ni $kit_banned} {
+      lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
   }
 }
 

@@ -6,11 +6,6 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-[files]
-synth = "build/snipe_rce/synth/synth.v"
-def = "build/snipe_rce/final.def"
-gds = "build/snipe_rce/final.gds"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
