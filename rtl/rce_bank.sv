@@ -601,11 +601,11 @@ module rce_bank
 `ifndef SYNTHESIS
   // From a random start rst_n can read high before the synchronizer has passed the first reset, so the
   // checks wait until the bank has seen that reset.
-  logic reset_seen = 1'b0;
+  logic checks_armed = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      checks_armed <= 1'b1;
     end
   end
 
@@ -627,29 +627,29 @@ module rce_bank
     end
   end
 
-  a_port_single : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(read_issue && sram_write));
-  a_pop_head : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) head_pop |-> head_valid);
-  a_pop_escape : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) esc_pop |-> esc_valid);
-  a_escape_room : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_port_single : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(read_issue && sram_write));
+  a_pop_head : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) head_pop |-> head_valid);
+  a_pop_escape : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) esc_pop |-> esc_valid);
+  a_escape_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     pending_valid |-> escape_kept < ESC_COUNT_W'(ESC_DEPTH));
-  a_escape_count : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_escape_count : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     escape_count == escape_valid_count && escape.valid == ESC_DEPTH'((1 << escape_count) - 1));
-  a_escape_reserved : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_escape_reserved : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     escape_reserved == escape_count + ESC_COUNT_W'(pending_valid) + ESC_COUNT_W'(escape_unreserve)
                        + ESC_COUNT_W'(data_valid && data_may_escape) + ESC_COUNT_W'(modify_valid && modify_may_escape));
-  a_release_bank : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_release_bank : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     release_load |-> release_frame[FRAME_W-1-:BANK_W] == BANK_ID);
-  a_release_init : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_release_init : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     modify_marks |-> !escape_init_match);
 
   // A read at edge R modifies at R + 2 and writes at R + 3, with no wait.
-  a_read_to_data : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) read_issue |=> data_valid);
-  a_data_to_modify : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) data_valid |=> modify_valid);
-  a_modify_to_write : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_read_to_data : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) read_issue |=> data_valid);
+  a_data_to_modify : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) data_valid |=> modify_valid);
+  a_modify_to_write : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     modify_valid && changed |=> write_due && sram_enable && sram_write);
 
   // Row hazards never hold the head back, because stage M forwards.
-  a_no_bubble : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_no_bubble : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     init_done && head_valid && !write_due && !release_held && reclaim_room && escape_room |-> head_pop);
 `endif
 

@@ -96,10 +96,22 @@ module rce_bank_queue
   end
 
   // CHECKS
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // From a random start rst_n can read high before the synchronizer has passed the first reset, so the
+  // checks wait until the unit has seen that reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     PLACE_W'(level) + PLACE_W'(write_count) <= PLACE_W'(QUEUE_DEPTH) + PLACE_W'(pop));
-  a_pop_valid : assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-  a_pointers : assert property (@(posedge clk) disable iff (!rst_n)
+  a_pop_valid : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) pop |-> head_valid);
+  a_pointers : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     tail_select == rotate(head_select, int'(level) % QUEUE_DEPTH));
+`endif
 
 endmodule

@@ -201,8 +201,19 @@ module rce_inflight
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // From a random start rst_n can read high before the synchronizer has passed the first reset, so the
+  // checks wait until the unit has seen that reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (count == ($countones(active)))
         else $error("in-flight table: entry count lost");
       assert (!(alloc_accept && active[free_index]))
@@ -211,5 +222,6 @@ module rce_inflight
         else $error("in-flight table: retire clears an idle entry");
     end
   end
+`endif
 
 endmodule

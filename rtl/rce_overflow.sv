@@ -774,8 +774,19 @@ module rce_overflow
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // From a random start rst_n can read high before the synchronizer has passed the first reset, so the
+  // checks wait until the unit has seen that reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(compare_valid && decide_valid && (compare_bank & decide_bank) != '0))
         else $error("two ops of one bank in the search");
       assert ((normal_tags & (normal_tags - 1'b1)) == '0 || !decide_valid || is_init)
@@ -790,5 +801,6 @@ module rce_overflow
         else $error("pop of an empty escape FIFO");
     end
   end
+`endif
 
 endmodule

@@ -262,6 +262,17 @@ module rce_reclaim_queue
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // From a random start rst_n can read high before the synchronizer has passed the first reset, so the
+  // checks wait until the unit has seen that reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [TOTAL_W-1:0] entries;
   logic [TOTAL_W-1:0] held;
 
@@ -269,7 +280,7 @@ module rce_reclaim_queue
   assign held = total - entries;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (pop_count <= 2'(out_valid[0]) + 2'(out_valid[1]))
         else $error("reclaim queue: pop beyond the frames presented");
       assert (out_valid == {ready_count > 4'd1, ready_count > 4'd0})
@@ -288,5 +299,6 @@ module rce_reclaim_queue
         else $error("reclaim queue: fetch and bypass land in one half");
     end
   end
+`endif
 
 endmodule

@@ -299,8 +299,19 @@ module rce_sweeper
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // From a random start rst_n can read high before the synchronizer has passed the first reset, so the
+  // checks wait until the unit has seen that reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (hold_count <= HOLD_W'(HOLD_LIMIT))
         else $error("sweeper: hold count over its limit");
       assert (fifo_count <= FIFO_POINTER_W'(FIFO_DEPTH))
@@ -309,5 +320,6 @@ module rce_sweeper
         else $error("sweeper: free lanes out of order");
     end
   end
+`endif
 
 endmodule
