@@ -600,13 +600,16 @@ module rce_bank
   // CHECKS
 `ifndef SYNTHESIS
   // From a random start rst_n can read high before the synchronizer has passed the first reset, so the
-  // checks wait until the bank has seen that reset.
+  // checks wait until the bank has seen that reset. disable iff reads the values after the edge, so the
+  // checks are armed one edge after the reset has acted.
+  logic checks_reset = 1'b0;
   logic checks_armed = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      checks_armed <= 1'b1;
+      checks_reset <= 1'b1;
     end
+    checks_armed <= checks_reset;
   end
 
   logic                   escape_init_match;
