@@ -37,15 +37,15 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=reclaim +seed=2",
-      "+test=overflow +seed=3",
-      "+test=escape +seed=4",
-      "+test=inflight +seed=5",
+      "+test=overflow,escape +seed=3",
+      "+test=inflight,errors +seed=5",
       "+test=backpressure +seed=6",
-      "+test=errors +seed=7",
-      "+test=registers +seed=8",
-      "+test=resets +seed=9",
-      "+test=apb_reset +seed=10",
-      "+test=reset_phases +seed=11",
+      "+test=registers,apb_reset +seed=8",
+      "+test=resets,reset_phases +seed=9",
+      "+test=random_start +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=random_start +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=random_start +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=random_start +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=random_start +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },

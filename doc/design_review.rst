@@ -148,5 +148,6 @@ cost rate, area or margin, or break a rule without losing state.
      - ``+test=reset_phases`` (each reset at minimum length, released in every phase of the other clock), sign-off crossing
        check
 
-The ``+test=`` names are runs of the top testbench. The escape model and the bank pipeline model are the two
-protocol models run by ``make model``.
+The ``+test=`` names are tests of the top testbench. ``design.json`` runs several of them in one run where they are
+listed together (``+test=overflow,escape``). The escape model and the bank pipeline model are the two protocol models
+run by ``make model``.

@@ -139,17 +139,6 @@ module snipe_rce_tb;
     if (text != "") fail(text);
   endfunction
 
-  task automatic finish();
-    $display("%s: %0d cycles, %0d lanes, %0d frames freed, %0d requests, %0d responses, statistics %0p", test_name, cycle,
-             lanes_accepted, frames_freed, requests_seen, responses_sent, model.stat);
-    if (errors == 0) $display("BENCH PASS");
-    else begin
-      $display("%0d errors in %s", errors, test_name);
-      $display("BENCH FAIL");
-    end
-    $finish;
-  endtask
-
   // Both resets must be low for 4 clk plus 4 pclk periods, and the bench holds them exactly that long.
   function automatic real reset_ns();
     return 4.0 * clk_period + 4.0 * pclk_period;
@@ -166,19 +155,20 @@ module snipe_rce_tb;
   beat_t beat_queue[$];
   bit    beat_busy = 1'b0;      // a beat is on the port
   beat_t beat_now = '0;
-  int    gen_mode = 0;          // 0 off, 1 random pool, 2 reclaim stages
+  int    gen_mode;              // 0 off, 1 random pool, 2 reclaim stages, 3 INCs at count 0
   int    gen_pool[$];
-  int    gen_lane_pct = 100;
-  int    gen_idle_pct = 0;
-  int    gen_inc_pct = 45;
-  int    gen_cap = 12;
-  int    gen_hold_pct = 0;
-  int    hold_min = 200;
-  int    hold_max = 2000;
-  int    hot_bank_pct = 0;
-  int    hot_bank = 0;
-  int    range_pct = 0;         // lanes sent to a bank out of range, where the design has one
-  int    avoid_frame = -1;      // a frame that the generator leaves alone, for INSPECT under traffic
+  int    gen_lane_pct;
+  int    gen_idle_pct;
+  int    gen_inc_pct;
+  int    gen_cap;
+  int    gen_hold_pct;
+  int    hold_min;
+  int    hold_max;
+  int    hot_bank_pct;
+  int    hot_bank;
+  int    range_pct;             // lanes sent to a bank out of range, where the design has one
+  int    avoid_frame;           // a frame that the generator leaves alone, for INSPECT under traffic
+  int    zero_inc_next = 0;     // next frame offset of the INCs at count 0
   bit    touched[int];          // frames that the generator has sent ops to
 
   int       alloc_queue[$];
@@ -188,15 +178,15 @@ module snipe_rce_tb;
   retire_t  retire_plan[$];
   longint   alloc_cycle[int];
 
-  int free_ready_pct = 100;
-  int req_ready_pct = 100;
-  int rsp_valid_pct = 100;
-  int latency_min = 1;
-  int latency_max = 8;
-  int slow_pct = 0;
-  int slow_min = 100;
-  int slow_max = 300;
-  bit hold_all_responses = 1'b0;
+  int free_ready_pct;
+  int req_ready_pct;
+  int rsp_valid_pct;
+  int latency_min;
+  int latency_max;
+  int slow_pct;
+  int slow_min;
+  int slow_max;
+  bit hold_all_responses;
   bit hold_frame[int];
   int force_frame[$];           // responses sent ahead of everything else, in this order
   response_t pending_rsp[$];
@@ -307,6 +297,47 @@ module snipe_rce_tb;
       if (fill_queue >= 0) frame = (queue_bank(fill_queue) << (ROW_W + SLOT_W)) | (frame & 16'h1fff);
     end while (!model.idle(frame) || model.held(frame) || taken.exists(frame));
     gen_pool[index] = frame;
+  endfunction
+
+  // INCs of frames at count 0, each lane in another bank
+  function automatic beat_t zero_inc_beat();
+    beat_t beat;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int bank = (zero_inc_next + lane) % banks;
+      beat.frame[lane] = 16'((bank << (ROW_W + SLOT_W)) | ((zero_inc_next / banks) & 16'h1fff));
+      beat.op[lane] = OP_INC;
+    end
+    zero_inc_next += LANES;
+    return beat;
+  endfunction
+
+  // Stimulus and fabric settings that every test starts from
+  function automatic void default_knobs();
+    gen_mode = 0;
+    gen_pool.delete();
+    gen_lane_pct = 100;
+    gen_idle_pct = 0;
+    gen_inc_pct = 45;
+    gen_cap = 12;
+    gen_hold_pct = 0;
+    hold_min = 200;
+    hold_max = 2000;
+    hot_bank_pct = 0;
+    hot_bank = 0;
+    range_pct = 0;
+    avoid_frame = -1;
+    fill_queue = -1;
+    free_ready_pct = 100;
+    req_ready_pct = 100;
+    rsp_valid_pct = 100;
+    latency_min = 1;
+    latency_max = 8;
+    slow_pct = 0;
+    slow_min = 100;
+    slow_max = 300;
+    hold_all_responses = 1'b0;
+    hold_frame.delete();
+    force_frame.delete();
   endfunction
 
   // CLOCK-DOMAIN STIMULUS AND CHECKS
@@ -428,6 +459,9 @@ module snipe_rce_tb;
     if (!beat_busy) begin
       if (beat_queue.size() > 0) begin
         beat_now = beat_queue.pop_front();
+        beat_busy = 1'b1;
+      end else if (gen_mode == 3) begin
+        beat_now = zero_inc_beat();
         beat_busy = 1'b1;
       end else if (gen_mode != 0) begin
         beat_now = make_beat();
@@ -887,6 +921,20 @@ module snipe_rce_tb;
     repeat (count) frames.push_back(fresh_frame());
   endfunction
 
+  // One frame at count 0 in every row of every bank
+  function automatic void row_frames(ref int frames[$]);
+    frames.delete();
+    for (int b = 0; b < banks; b++) begin
+      for (int row = 0; row < (1 << ROW_W); row++) begin
+        int frame;
+        do frame = (b << (ROW_W + SLOT_W)) | (row << SLOT_W) | $urandom_range((1 << SLOT_W) - 1);
+        while (taken.exists(frame) || !model.idle(frame) || model.held(frame));
+        taken[frame] = 1'b1;
+        frames.push_back(frame);
+      end
+    end
+  endfunction
+
   // TESTS
   task automatic run_workload();
     longint start_lanes;
@@ -1024,6 +1072,57 @@ module snipe_rce_tb;
       flush_counts();
       drain();
     end
+    check_stats();
+
+    // Three queues hold nothing but frames in flight, beside one queue with a backlog, and each queue takes the
+    // backlog in turn. The block must still free a frame a cycle, which it cannot do if every queue in flight takes
+    // its round-robin share of the pops.
+    for (int q = 0; q < RECLAIM_QUEUES; q++) begin
+      int frames[$];
+      int stalled = 0;
+      int wait_first = 0;
+      real rate;
+      expect_write(REG_CTRL, 32'h0);
+      frames.delete();
+      for (int i = 0; i < INFLT_ENTRIES; i++)
+        frames.push_back(fresh_frame(queue_bank((q + 1 + i % 3) % RECLAIM_QUEUES)));
+      raise_all(frames, 1);
+      foreach (frames[i]) alloc_queue.push_back(frames[i]);
+      wait_allocs_sent();
+      ops_all(frames, OP_DEC, 1);
+      wait_updates_sent();
+      fill_queue = q;
+      gen_pool.delete();
+      for (int i = 0; i < 16; i++) begin
+        gen_pool.push_back(0);
+        refill_reclaim_pool(i);
+      end
+      gen_mode = 2;
+      while (stalled < 200) begin
+        cycles(1);
+        stalled = upd_ready === 1'b1 ? 0 : stalled + 1;
+      end
+      gen_mode = 0;
+      start_freed = frames_freed;
+      expect_write(REG_CTRL, 32'h1);
+      while (frames_freed == start_freed && wait_first < 2000) begin
+        cycles(1);
+        wait_first++;
+      end
+      cycles(20);
+      start_freed = frames_freed;
+      start_cycle = cycle;
+      cycles(200);
+      rate = real'(frames_freed - start_freed) / real'(cycle - start_cycle);
+      if (rate < 1.0)
+        fail($sformatf("reclaims per cycle %0.3f, below 1.0, with the queues other than %0d holding frames in flight",
+                       rate, q));
+      wait_updates_sent();
+      foreach (frames[i]) retire_queue.push_back(frames[i]);
+      wait_retires_sent();
+      flush_counts();
+      drain();
+    end
     fill_queue = -1;
     check_stats();
   endtask
@@ -1051,11 +1150,11 @@ module snipe_rce_tb;
     check_pool(48);
   endtask
 
-  // Frame f of bank 0 goes to DRAM at count, every other bank gets a frame with a held response, and f then gets a
-  // held DEC followed by DEC, INC, so that its INC parks behind a pending DEC.
-  task automatic park_inc_behind_dec(input int count, output int f, ref int others[$]);
-    f = fresh_frame(0);
-    for (int b = 1; b < banks; b++) others.push_back(fresh_frame(b));
+  // Frame f of the given bank goes to DRAM at count, every other bank gets a frame with a held response, and f then
+  // gets a held DEC followed by DEC, INC, so that its INC parks behind a pending DEC.
+  task automatic park_inc_behind_dec(input int bank, input int count, output int f, ref int others[$]);
+    f = fresh_frame(bank);
+    for (int b = 0; b < banks; b++) if (b != bank) others.push_back(fresh_frame(b));
     to_dram(f, count);
     dram_all(others, 10);
     drain();
@@ -1072,6 +1171,29 @@ module snipe_rce_tb;
     ops_all(others, OP_INC, 1);
     wait_updates_sent();
     cycles(30);
+  endtask
+
+  // Every op of the escaped frame has reached DRAM and none of its requests is outstanding.
+  function automatic bit all_in_dram(int frame);
+    overflow_life l;
+    if (!model.escaped(frame)) return 1'b0;
+    l = model.life[frame];
+    return !l.outstanding && l.consumed.size() == 1 && l.consumed[0] == l.kind.size() - 1;
+  endfunction
+
+  // Each response of the frame goes back as soon as its request has arrived, while hold_all_responses keeps every
+  // other frame's. The frame's ops follow a held DEC, so the rules let none of them cancel, and all must reach DRAM
+  // without any other response.
+  task automatic answer_alone(int frame, int limit = 20000);
+    int waited = 0;
+    while (!all_in_dram(frame) && waited < limit) begin
+      if (force_frame.size() == 0) force_frame.push_back(frame);
+      @(cycle_done);
+      waited++;
+    end
+    force_frame.delete();
+    if (!all_in_dram(frame)) fail($sformatf("frame %h kept ops back while other frames' responses were held", frame));
+    else check(model.settled(frame));
   endtask
 
   // Response order and arrival are steered through the fabric, so these cases need the rules' exact outcome.
@@ -1152,10 +1274,11 @@ module snipe_rce_tb;
     check_inspect(g);
 
     // An INC waits behind a held DEC of its frame while the zero response releases the entry, and ops of other
-    // banks join their own entries meanwhile. The INC must find the released entry and count as INC_ZERO.
-    begin
+    // banks join their own entries meanwhile. The INC must find the released entry and count as INC_ZERO. Each
+    // bank parks in turn.
+    for (int b = 0; b < banks; b++) begin
       int others[$];
-      park_inc_behind_dec(1, f, others);
+      park_inc_behind_dec(b, 1, f, others);
       force_frame.push_back(f);
       ops_all(others, OP_INC, 6);
       cycles(80);
@@ -1164,16 +1287,11 @@ module snipe_rce_tb;
     end
 
     // An INC waits behind a held DEC of its frame, and ops of other banks join their own entries meanwhile. Once
-    // the frame's response returns, its held ops must go out while the other frames' responses are still held.
-    begin
+    // the frame's responses return, its held ops must go out while the other frames' responses are still held.
+    for (int b = 0; b < banks; b++) begin
       int others[$];
-      park_inc_behind_dec(9, f, others);
-      repeat (4) begin
-        force_frame.push_back(f);
-        cycles(60);
-      end
-      force_frame.delete();
-      check(model.settled(f));
+      park_inc_behind_dec(b, 9, f, others);
+      answer_alone(f);
       release_all_responses();
       drain();
     end
@@ -1731,6 +1849,30 @@ module snipe_rce_tb;
     drain();
     check_stats();
     check_pool();
+
+    // Every row is zeroed after a core reset, also when a second reset cuts the zeroing short. One frame in each
+    // row is set before the resets and takes an INC after them, which must count as INC_ZERO.
+    row_frames(frames);
+    ops_all(frames, OP_SHARE, 1);
+    drain();
+    core_reset();
+    cycles(100);
+    core_reset();
+
+    // The zeroing of 256 rows is still running at this read, and an INSPECT sent now completes after it and reads 0.
+    repeat (4) @(negedge pclk);
+    expect_read(REG_STATUS, 32'h0, 32'h1);
+    begin
+      int count;
+      inspect(frames[$urandom_range(frames.size() - 1)], count, slverr);
+      if (slverr || count != 0) fail($sformatf("INSPECT during the zeroing gave %0d, PSLVERR %b", count, slverr));
+    end
+    expect_read(REG_STATUS, 32'h1, 32'h1);
+    write_base(base_value);
+    wait_upd_ready();
+    ops_all(frames, OP_INC, 1);
+    drain();
+    check_stats();
   endtask
 
   task automatic run_apb_reset();
@@ -1910,6 +2052,14 @@ module snipe_rce_tb;
   // Run with a random start state: both resets from time 0, then mixed traffic.
   task automatic run_random_start();
     int frames[$];
+
+    // The first zeroing clears every row, whatever the SRAMs held at power-up, so an INC of one frame in each row
+    // counts as INC_ZERO.
+    row_frames(frames);
+    ops_all(frames, OP_INC, 1);
+    drain();
+    check_stats();
+
     make_pool(512);
     gen_mode = 1;
     gen_hold_pct = 20;
@@ -1932,21 +2082,29 @@ module snipe_rce_tb;
     check_stats();
   endtask
 
+  // INCs of frames at count 0 on every lane, until the UPDATES and INC_ZERO statistics have passed bit 21
+  task automatic run_long_count();
+    gen_mode = 3;
+    while (model.stat[STAT_ERR_INC_ZERO] < (longint'(1) << 21) + 4096) cycles(1000);
+    gen_mode = 0;
+    drain();
+    check_stats();
+  endtask
+
   // MAIN
-  initial begin
-    real limit_us = 400.0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if ($value$plusargs("seed=%d", seed)) begin end
-    void'($urandom(seed));
-    fork
-      begin
-        #(limit_us * 1000.0);
-        fail("watchdog: the run did not finish");
-        finish();
-      end
-    join_none
-    bring_up();
-    case (test_name)
+  task automatic finish();
+    $display("%s: %0d cycles, %0d lanes, %0d frames freed, %0d requests, %0d responses, statistics %0p", test_name, cycle,
+             lanes_accepted, frames_freed, requests_seen, responses_sent, model.stat);
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors in %s", errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "reclaim": run_reclaim();
       "overflow": run_overflow();
@@ -1959,8 +2117,60 @@ module snipe_rce_tb;
       "apb_reset": run_apb_reset();
       "reset_phases": run_reset_phases();
       "random_start": run_random_start();
-      default: fail($sformatf("unknown test %s", test_name));
+      "long_count": run_long_count();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Each test of a list starts from a quiet block, default settings and cleared statistics.
+  task automatic next_test();
+    drain();
+    default_knobs();
+    expect_write(REG_CTRL, 32'h3);
+    model.clear_stats();
+  endtask
+
+  // 400 us for each test of a list on its own, and 1 ms for long_count
+  realtime deadline = 400000.0;
+
+  task automatic watchdog();
+    forever begin
+      #(1000.0);
+      if ($realtime > deadline) begin
+        fail($sformatf("watchdog: %s did not finish", test_name));
+        finish();
+      end
+    end
+  endtask
+
+  // +test= names one test or several, separated by commas, which run in turn after one bring-up.
+  initial begin
+    static string list = "workload";
+    static string names[$];
+    static int start = 0;
+    if ($value$plusargs("test=%s", list)) begin end
+    if ($value$plusargs("seed=%d", seed)) begin end
+    void'($urandom(seed));
+    // The fork takes a seed from this process, so it stays right after the seeding to keep every run's numbers.
+    fork
+      watchdog();
+    join_none
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    test_name = names[0];
+    default_knobs();
+    bring_up();
+    foreach (names[i]) begin
+      test_name = names[i];
+      if (i > 0) next_test();
+      deadline = $realtime + (names[i] == "long_count" ? 1000000.0 : 400000.0);
+      run_test(names[i]);
+    end
+    test_name = list;
     finish();
   end
 
