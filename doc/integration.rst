@@ -7,6 +7,11 @@ flat as ``snipe_rce`` with six counter banks, so the slice holds 48K frames, and
 fakeram_256x128 and four fakeregfile_128x64). It sits beside the remap engine, whose port order its south edge follows.
 Its ports and registers are specified in the Snipe-RCE interface, and its structure and floorplan in the Snipe-RCE plan.
 
+The chip top integrates the ECO database, the frozen design after the kit update: banned SLVT cells swapped for LVT
+cells of the same footprint, hold buffers added, and 8% more wire capacitance on M2 to M5. Outline, macros, pins and
+logic are those of the frozen design. Every view below is written from the ECO database with the updated kit
+(``make views``), and every figure in these notes comes from it unless it says otherwise.
+
 What the block needs
 ====================
 
@@ -15,8 +20,10 @@ What the block needs
   it.
 * The remap engine resets with the core, because a core reset forgets every count, allocate and frame awaiting reclaim.
 * The memory fabric applies each overflow request atomically to the 32-bit word at its address and returns exactly one
-  response for it, in any order and after any delay. It must return every response before 8 further core resets,
-  since the tag generation then repeats. The block holds ``ovf_rsp_ready`` high whenever the core is out of reset.
+  response for it, in any order and after any delay. Each request's tag holds a 3-bit generation that advances at each
+  core reset and has no reset value, so the fabric must return every response before 8 further core resets, after
+  which the generation repeats. It must also perform every request taken before a core reset ahead of any taken
+  after it. The block holds ``ovf_rsp_ready`` high whenever the core is out of reset.
 * ``rst_n`` and ``presetn`` are asynchronous and active low, and may fall and rise at any time. ``rst_n`` must stay low
   for at least 4 clk periods plus 4 pclk periods, and ``presetn`` for at least 4 pclk periods plus 4 clk periods, which
   is 44.4 ns for each at the nominal clocks. Both resets are applied after a scan shift, before functional use.
@@ -28,12 +35,42 @@ Clocks and budgets
 
 clk runs at 900 MHz and pclk at 100 MHz, asynchronous to each other, and both run at 100 MHz in scan shift. The budget
 of every port in each mode is given in the Snipe-RCE interface, section Budgets and electrical conditions, and counts
-from the mean clock arrival at the block's registers. In func mode the reset pins have no budget. Each is bounded
-instead by a maximum delay of one period of its synchronizer's clock, as listed in the Snipe-RCE plan, section
-Constraints.
+from the mean clock arrival at the block's port registers. In the hand-off SDC that reference is resolved to the
+clock pin of one register nearest the mean (``-reference_pin``), chosen with all three corners loaded. In func mode the
+reset pins have no budget. Each is bounded instead by a maximum delay of one period of its synchronizer's clock, as
+listed in the Snipe-RCE plan, section Constraints.
 
 The constraints assume a BUFx4_ASAP7_75t_R driving every input and a load of 4 fF on every output. A top that drives a
 pin more weakly, or loads it more heavily, must check that port's budget again.
+
+The top's clock tree must deliver each clock to the block's clock pin early by the block's own insertion delay, so
+that the block's registers see the top's clock edge. Our clock report on the ECO database gives these insertion
+delays from the clock pin to the registers, on the extracted wires, the same in func and shift mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - clk, mean (range)
+     - pclk, mean (range)
+     - worst clock-path slew
+   * - SS
+     - 238.4 ps (228.9 to 252.2)
+     - 64.5 ps (63.2 to 65.4)
+     - 47.7 ps
+   * - TT
+     - 176.9 ps (168.4 to 186.5)
+     - 47.0 ps (45.8 to 48.0)
+     - 38.9 ps
+   * - FF
+     - 142.9 ps (134.3 to 152.2)
+     - 37.6 ps (36.5 to 38.7)
+     - 37.1 ps
+
+The SRAM clock pins hang on the register tree and are clocked 14 to 44 ps before the registers' mean at SS. The
+timing models carry the insertion delay in their clock-to-output and setup figures, so a top that times the block
+by its models allows for it without further setting.
 
 Pins
 ====
@@ -100,42 +137,52 @@ lower edge of the core, again with one empty slot between groups. The pins stay 
 Outline and power
 =================
 
-The outline is a 1.5:1 rectangle of about 235 x 157 um (estimate), which the floorplan of the six-bank netlist will
-fix. Signals use M1 to M7, and M8 and M9 carry only the block's power mesh. The supply pins ``VDD`` and ``VSS``
-are the mesh's M9 straps, 1.6 um wide at a pitch of 21.6 um, where the top's grid connects. The block's static IR drop
-is checked on its own grid with 4 mW for each counter bank and 2.5 mW for each queue macro. The top's own drop adds to
-it, so the two share the chip's budget.
+The outline is a 1.5:1 rectangle of 235.278 x 156.870 um, fixed at RTL freeze and kept by the ECO. Signals use M1 to
+M7, and M8 and M9 carry only the block's power mesh. The supply pins ``VDD`` and ``VSS`` are the mesh's M9 straps,
+1.6 um wide at a pitch of 21.6 um, eleven for each net, where the top's grid connects. The top must feed every strap.
+
+The block's static IR drop was measured on its own grid, fed at its M9 pins, at the workload's power with 4 mW for
+each counter bank and 2.5 mW for each queue macro: 2.14% of the supply (15.0 mV of 0.7 V) on the worse rail, at
+83.0 mW (run final_signoff, an estimate because the SRAM power is the specification's figure). Drops of the levels add,
+so the top's grid may drop at most the rest of the 2.5% budget, 0.36% or 2.5 mV, between its bumps and the block's
+pins.
 
 Hand-off views
 ==============
 
-The Makefile will build these views from the routed block. None of them has been built yet.
+``make views`` writes these into ``build/views`` from the ECO database, with the updated kit's Liberty and extraction
+rules. ``make views-check`` holds them to one another: the LEF pins, netlist ports and the pins of every timing model
+are one set, the LEF outline and pin edges agree with the DEF and the port order file, and each SDC reads on the
+netlist with no unmatched object.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 64 20
+   :widths: 22 78
 
    * - view
      - contents
-     - state
-   * - GDS
+   * - ``snipe_rce.gds``
      - layout of the routed block, with the SRAM macros as empty cells because the kit has no layout for them
-     - not yet built
-   * - LEF
-     - abstract with the outline, pins and blockages
-     - not yet built
-   * - Liberty
-     - timing model of the ports
-     - not yet built
-   * - netlist
-     - gate-level Verilog of the routed block, scan chains included
-     - not yet built
-   * - SPEF
-     - parasitics of the routed block
-     - not yet built
-   * - SDC
-     - constraints of the func and shift modes
-     - not yet built
+   * - ``snipe_rce.v``
+     - gate-level netlist of the routed block, scan chains included, without tap and fill cells
+   * - ``snipe_rce.lef``
+     - abstract: outline, signal pins with their layers and shapes, M1 to M7 blocked over the whole block, the M8
+       straps as drawn, and the supply pins on M9
+   * - ``snipe_rce_func_ss.lib``, ``_func_tt.lib``, ``_func_ff.lib``
+     - timing models of func mode, each written in a session with one corner loaded and no driving cell
+   * - ``snipe_rce_shift_ss.lib``, ``_shift_ff.lib``
+     - timing models of shift mode at SS and FF
+   * - ``snipe_rce.spef``
+     - parasitics of the routed block, extracted with the updated rules
+   * - ``snipe_rce_func.sdc``, ``snipe_rce_shift.sdc``
+     - the constraints of each mode, resolved into plain SDC that reads without any file of the sign-off install
+   * - ``south_port_order.csv``
+     - the south-edge order, written again from the ECO database's DEF; it equals ``doc/south_port_order.csv``
+
+The timing models include the constraints' derates (5% on cells and wires, 10% on the SRAMs), so the top must not
+derate the block's arcs again. The models leave out the max-delay bounds between clk and pclk, which the writer drops;
+those crossings are inside the block and need nothing from the top. SRAM timing rests on the kit's typical-only macro
+views, so every figure of a path through an SRAM is an estimate.
 
 Scan
 ====

@@ -104,3 +104,12 @@ $(ECO)/paths.csv: $(ECO)/eco_route.done flow/path_report.tcl
 
 .PHONY: eco-paths
 eco-paths: $(ECO)/paths_swapped.csv $(ECO)/paths.csv
+
+# The README's picture of the ECO database.
+runs/routed_eco_small.png: $(ECO)/eco_route.done flow/picture.tcl
+	PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=$(ECO)/routed_small.png PICTURE_WIDTH=520 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(ECO)/picture_small.log 2>&1
+	cp $(ECO)/routed_small.png $@
+
+.PHONY: eco-picture
+eco-picture: runs/routed_eco_small.png
