@@ -265,6 +265,11 @@ into its commit. The south-edge port order that the remap engine follows is writ
 ``doc/south_port_order.csv``, made from the routed layout by ``make port-order``, and summarized by group in the
 integration notes, section Pins.
 
+Since the freeze only simulation checks have changed. The random-start runs showed the units' state checks firing
+before the first synchronized reset had acted, so every unit's checks now wait for that reset. That code stands
+under ``ifndef SYNTHESIS``, and synthesis gives a byte-identical netlist. The kit update is taken by the ECO on the
+frozen database, and the frozen RTL and flow scripts rebuild that database unchanged.
+
 Memories
 ========
 

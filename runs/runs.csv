@@ -12,3 +12,8 @@ six_banks,detailed route,0.139,0.000,0.005,0,0,19484
 six_banks,sign-off slack and ir,0.145,0.000,0.005,0,,
 six_banks,sign-off,0.145,0.000,0.005,0,0,19348
 frozen_signoff,sign-off,0.145,0.000,0.005,0,0,19348
+final_signoff,sign-off of the frozen design,0.145,0.000,0.005,0,0,19348
+kit_update,swap in place (flow's extraction),0.049,0.000,0.006,,,
+kit_update,repair (global-route estimate),0.045,0.000,0.010,,,19485
+kit_update,detailed route (flow's extraction),0.049,0.000,0.009,,0,19485
+final_signoff,sign-off of the ECO database,0.068,0.000,0.009,0,0,19349
