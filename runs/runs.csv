@@ -17,3 +17,5 @@ kit_update,swap in place (flow's extraction),0.049,0.000,0.006,,,
 kit_update,repair (global-route estimate),0.045,0.000,0.010,,,19485
 kit_update,detailed route (flow's extraction),0.049,0.000,0.009,,0,19485
 final_signoff,sign-off of the ECO database,0.068,0.000,0.009,0,0,19349
+release_1_0,release sign-off of the frozen design,0.145,0.000,0.005,0,0,19348
+release_1_0,release sign-off of the ECO database,0.068,0.000,0.009,0,0,19349
