@@ -16,7 +16,7 @@ $(ECO)/%.hash: FORCE
 # only the nets whose pins changed or moved are routed again.
 INPUTS_eco_swap = $(BUILD)/final.odb eco/swap.tcl $(ECO_SETUP)
 INPUTS_eco_repair = $(ECO)/1_swapped.odb $(ECO)/swapped.spef eco/repair.tcl $(ECO_SETUP)
-INPUTS_eco_route = $(ECO)/2_repaired.odb eco/route.tcl $(ECO_SETUP)
+INPUTS_eco_route = $(ECO)/2_repaired.odb flow/route_detail.tcl $(ECO_SETUP)
 
 $(ECO)/eco_swap.hash: $(BUILD)/route_detail.done $(BUILD)/kit_qa.done
 $(ECO)/eco_repair.hash: $(ECO)/eco_swap.done
@@ -31,7 +31,7 @@ $(ECO)/eco_repair.done: $(ECO)/eco_repair.hash
 	cp $< $@
 
 $(ECO)/eco_route.done: $(ECO)/eco_route.hash
-	$(ECO_ENV) $(call layout_in,eco/route.tcl,$(ECO)/route.log,$(ECO))
+	$(ECO_ENV) ROUTE_FROM=2_repaired $(call layout_in,flow/route_detail.tcl,$(ECO)/route.log,$(ECO))
 	cp $< $@
 
 INPUTS_eco_gds = $(ECO)/final.def flow/gds.py

@@ -74,16 +74,6 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 check_supplies eco_swap
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build/swapped.spef
-read_spef $build/swapped.spef
-report_checks -corner ss -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded -digits 1 \
-  > $build/swapped_setup_paths.rpt
-report_checks -corner ff -path_delay min -sort_by_slack -group_path_count 20 -digits 1 > $build/swapped_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/swapped_limits.rpt
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+report_extracted $build/swapped.spef swapped
 
 write_db $build/1_swapped.odb

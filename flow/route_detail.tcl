@@ -1,6 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
-load_stage 7_route_global
+
+# The flow routes its global routes. The ECO routes the nets whose wires its repair removed (ROUTE_FROM).
+set route_from 7_route_global
+if {[info exists ::env(ROUTE_FROM)]} {
+  set route_from $::env(ROUTE_FROM)
+}
+load_stage $route_from
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -26,14 +32,5 @@ set physical_cells [list $tap_cell {*}$fill_cells]
 write_verilog -remove_cells $physical_cells $build/final.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build/final.spef
-read_spef $build/final.spef
-report_checks -corner ss -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded -digits 1 \
-  > $build/routed_setup_paths.rpt
-report_checks -corner ff -path_delay min -sort_by_slack -group_path_count 20 -digits 1 > $build/routed_hold_paths.rpt
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+report_extracted $build/final.spef routed
 report_design_area

@@ -158,6 +158,24 @@ proc set_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# TIMING ON EXTRACTED WIRES
+# The design is extracted with the kit's rules into $spef and timed on it, with the worst setup paths at SS, hold
+# paths at FF and limit violations written to reports named after $name.
+proc report_extracted {spef name} {
+  global rc_rules build
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $spef
+  read_spef $spef
+  report_checks -corner ss -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded -digits 1 \
+    > $build/${name}_setup_paths.rpt
+  report_checks -corner ff -path_delay min -sort_by_slack -group_path_count 20 -digits 1 > $build/${name}_hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${name}_limits.rpt
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
 # CELLS
 # Flops without a scan twin and latches stay out, and so do SLVT sequential cells, which the kit's
 # announced update bars. The x1p and xp sizes stay out as in the kit's own flow.

@@ -108,8 +108,9 @@ The ECO
 and pins, so nothing moves and no wire changes. ``eco/repair.tcl`` times the swapped design on the updated Liberty
 and on an extraction with the updated rules, repairs slew and capacitance, setup (only cells of failing paths) and hold
 to a margin of 3 ps, locks every unchanged cell while new and resized cells are legalized, and removes the wires of
-every net whose pins changed or moved. ``eco/route.tcl`` routes those nets again and writes the ECO database. The
-stages run at 8 threads, and two builds gave the same database.
+every net whose pins changed or moved. The flow's detailed-route stage, ``flow/route_detail.tcl`` started from the
+repaired database, routes those nets again and writes the ECO database. The stages run at 8 threads, and two builds
+gave the same database.
 
 .. list-table::
    :header-rows: 1

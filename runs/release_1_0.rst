@@ -43,3 +43,7 @@ Notes
 * The record check compared each run's figures with ``runs/signoff.csv``, which run final_signoff wrote.
 * SRAM timing, power and IR drop rest on the kit's typical-only macro views and the specification's SRAM power, so
   those figures are estimates.
+* After the release, a commit made the ECO route with the flow's own detailed-route script and moved a repeated
+  measurement of the reclaim test into one task. A rebuild to GDS of both databases gave the same DEF, netlist and
+  SPEF files, our checks and the views' check passed, and the bench gave the same figures and mutant results.
+  Release 1.0 stays the content of commit 2e5c28a.

@@ -960,12 +960,28 @@ module snipe_rce_tb;
     check_pool();
   endtask
 
+  // The sweeper starts, its first free frame comes out, and after 20 more cycles the free rate is measured over a
+  // window. started gives the cycle at which the sweeper was started.
+  task automatic sweep_rate(input int window, output longint started, output real rate);
+    longint start_freed = frames_freed;
+    longint start_cycle;
+    int wait_first = 0;
+    expect_write(REG_CTRL, 32'h1);
+    started = cycle;
+    while (frames_freed == start_freed && wait_first < 2000) begin
+      cycles(1);
+      wait_first++;
+    end
+    cycles(20);
+    start_freed = frames_freed;
+    start_cycle = cycle;
+    cycles(window);
+    rate = real'(frames_freed - start_freed) / real'(cycle - start_cycle);
+  endtask
+
   // The sweeper is held off until the reclaim queues hold a backlog, so the window always has work.
   task automatic run_reclaim();
-    longint start_freed;
-    longint start_cycle;
     longint sweep_cycle;
-    int wait_first = 0;
     int stalled = 0;
     real rate;
 
@@ -1023,17 +1039,7 @@ module snipe_rce_tb;
       // Each queue holds 508 frames, less room for the pushes in flight, before its banks stop.
       if (deepest < 480) fail($sformatf("the banks stopped with the deepest reclaim queue at %0d frames (%p)", deepest, depth));
     end
-    expect_write(REG_CTRL, 32'h1);
-    sweep_cycle = cycle;
-    while (frames_freed == 0 && wait_first < 2000) begin
-      cycles(1);
-      wait_first++;
-    end
-    cycles(20);
-    start_freed = frames_freed;
-    start_cycle = cycle;
-    cycles(500);
-    rate = real'(frames_freed - start_freed) / real'(cycle - start_cycle);
+    sweep_rate(500, sweep_cycle, rate);
     $display("FIGURE reclaims_per_cycle %0.3f", rate);
     if (rate < 1.0) fail($sformatf("reclaims per cycle %0.3f, below 1.0", rate));
     gen_mode = 0;
@@ -1080,7 +1086,7 @@ module snipe_rce_tb;
     for (int q = 0; q < RECLAIM_QUEUES; q++) begin
       int frames[$];
       int stalled = 0;
-      int wait_first = 0;
+      longint started;
       real rate;
       expect_write(REG_CTRL, 32'h0);
       frames.delete();
@@ -1103,17 +1109,7 @@ module snipe_rce_tb;
         stalled = upd_ready === 1'b1 ? 0 : stalled + 1;
       end
       gen_mode = 0;
-      start_freed = frames_freed;
-      expect_write(REG_CTRL, 32'h1);
-      while (frames_freed == start_freed && wait_first < 2000) begin
-        cycles(1);
-        wait_first++;
-      end
-      cycles(20);
-      start_freed = frames_freed;
-      start_cycle = cycle;
-      cycles(200);
-      rate = real'(frames_freed - start_freed) / real'(cycle - start_cycle);
+      sweep_rate(200, started, rate);
       if (rate < 1.0)
         fail($sformatf("reclaims per cycle %0.3f, below 1.0, with the queues other than %0d holding frames in flight",
                        rate, q));
